@@ -12,7 +12,7 @@ Every output is driven straight from a register, and every input feeds registers
 ==================  =====  =====  ========  ================================================
 port                dir    width  clock     function
 ==================  =====  =====  ========  ================================================
-clk_in              in     1               sample clock, 1.125 GHz
+clk_in              in     1      -         sample clock, 1.125 GHz
 rst_n               in     1      async     reset of the clk_in family, active low
 adc_data            in     128    clk_in    sixteen 8-bit samples, sample 0 in bits 7:0
 adc_valid           in     1      clk_in    the word carries samples
@@ -22,7 +22,7 @@ tie_tkeep           out    8      clk_in    stream byte enables
 tie_tvalid          out    1      clk_in    stream valid
 tie_tlast           out    1      clk_in    trailer beat
 tie_tready          in     1      clk_in    stream ready
-pclk                in     1               APB clock, 200 MHz
+pclk                in     1      -         APB clock, 200 MHz
 presetn             in     1      async     reset of the pclk domain, active low
 apb_paddr           in     12     pclk      byte address
 apb_psel            in     1      pclk      select

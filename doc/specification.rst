@@ -1,6 +1,6 @@
-=================================
+==================================
 dragontail-cdr block specification
-=================================
+==================================
 
 dragontail-cdr is the clock-recovery and time-interval-error (TIE) engine of one input channel of an oscilloscope acquisition ASIC.
 It takes one word of sixteen 8-bit ADC samples per clk_in cycle, finds the hysteresis-qualified edges of the waveform, times each edge to 1/64 sample, and stores records of up to 4,096 edges.
@@ -53,7 +53,7 @@ After a reset of the clk_in family no crossing is carried, and an edge with no c
 Edge time
 ---------
 
-For a crossing at sample index i (0 to 15) of word w of a record, with den = |s[i] - s[i-1]| and num = s[i] - mid for a rising crossing or num = mid - s[i] for a falling one, the fraction is
+For a crossing at sample index i (0 to 15) of word w of a record, with den the absolute difference of s[i] and s[i-1], and num = s[i] - mid for a rising crossing or num = mid - s[i] for a falling one, the fraction is
 
     q = floor(64 * num / den)
 
