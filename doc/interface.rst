@@ -123,6 +123,7 @@ ABORT and the last word of a record                the record keeps its own end 
 ABORT with no record in capture                    disarms; no trailer
 ARM during a capture                               the running record keeps its settings; the next one uses the new set
 ARM and an accepted record_start, same cycle       the record uses the settings from before the ARM
+ARM and record_start on a disarmed block           the record_start is ignored and counted
 record_start and a half being released             order free: either the start is accepted, or ignored and counted
 record_start in the three cycles after a record    ignored and counted
 record_start with adc_valid at 0                   ignored and counted

@@ -44,6 +44,8 @@ The mid-level comparison is b[j] = (s[j] >= mid).
 A rising crossing lies at sample j when b[j-1] = 0 and b[j] = 1, that is s[j-1] < mid <= s[j].
 A falling crossing lies at sample j when b[j-1] = 1 and b[j] = 0, that is s[j-1] >= mid > s[j].
 The two definitions are complements of each other, so crossings of the two polarities alternate.
+Every comparison of a sample with a level is made once, when its word is compared, with the levels in use at that time, so b[j-1] for sample 0 is the value its own word gave.
+The first sample after a reset of the clk_in family has no sample before it and is never a crossing.
 
 A rising edge is timed at the last rising crossing at or before its qualifying sample, and a falling edge at the last falling crossing at or before its qualifying sample.
 Because s >= upper >= mid at a rising qualification and s <= lower < mid at a falling one, such a crossing exists once b has taken both values, and each crossing times at most one edge.
@@ -57,7 +59,7 @@ For a crossing at sample index i (0 to 15) of word w of a record, with den the a
 
     q = floor(64 * num / den)
 
-which lies in 0 to 63 for a rising crossing and in 1 to 64 for a falling one (q = 64 when s[i-1] = mid).
+which lies in 0 to 63 for a rising crossing and in 0 to 64 for a falling one (q = 64 when s[i-1] = mid).
 The time of the edge, in units of 1/64 sample from the record's first sample, is
 
     T = 1024 * w + 64 * i - q
@@ -88,9 +90,7 @@ bits         content
 30           polarity, 1 for a rising edge
 29           dropped flag: the qualifying word had more than N kept edges
 28:25        zero
-24:10        word count w of the crossing within the record (15 bits)
-9:6          sample index i of the crossing (0 to 15)
-5:0          fraction, so that bits 24:0 hold T as one unsigned number
+24:0         T as one unsigned number, so that bits 24:10 are its word count, 9:6 its sample index and 5:0 its fraction
 ===========  ==============================================================
 
 Records
