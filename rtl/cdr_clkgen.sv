@@ -1,0 +1,99 @@
+module cdr_clkgen (
+  input  logic clk_in,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+  input  logic test_mode,
+  output logic clk_div2,
+  output logic clk_div4,
+  output logic pclk_int,
+  // synchronous reset of clk_in logic and asynchronous clear of the divided synchronisers
+  /* verilator lint_off SYNCASYNCNET */
+  output logic rst_in_n,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic rst_div2_n,
+  output logic rst_div4_n,
+  output logic rst_p_n,
+  output logic rst_p_early_n
+);
+
+  logic [1:0] phase;
+  logic       enable_div2;
+  logic       enable_div4;
+
+  // clk_in reset
+  cdr_sync u_sync_rst_in (
+    .clk     (clk_in),
+    .clear_n (rst_n),
+    .d       (1'b1),
+    .q       (rst_in_n)
+  );
+
+  // phase counter
+  always_ff @(posedge clk_in) begin
+    if (!rst_in_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // divider gates pass every pulse in reset, so synchronous resets reach the divided domains
+  assign enable_div2 = ~rst_in_n | phase[0];
+  assign enable_div4 = ~rst_in_n | (phase == 2'd3);
+
+  cdr_clock_gate u_gate_div2 (
+    .clk         (clk_in),
+    .enable      (enable_div2),
+    .test_enable (test_mode),
+    .gated_clk   (clk_div2)
+  );
+
+  cdr_clock_gate u_gate_div4 (
+    .clk         (clk_in),
+    .enable      (enable_div4),
+    .test_enable (test_mode),
+    .gated_clk   (clk_div4)
+  );
+
+  // divided resets release on their own clocks, after the gates divide
+  cdr_sync u_sync_rst_div2 (
+    .clk     (clk_div2),
+    .clear_n (rst_in_n),
+    .d       (1'b1),
+    .q       (rst_div2_n)
+  );
+
+  cdr_sync u_sync_rst_div4 (
+    .clk     (clk_div4),
+    .clear_n (rst_in_n),
+    .d       (1'b1),
+    .q       (rst_div4_n)
+  );
+
+  // apb clock and reset
+  cdr_clock_mux u_pclk_mux (
+    .clk0    (pclk),
+    .clk1    (clk_in),
+    .select  (test_mode),
+    .clk_out (pclk_int)
+  );
+
+  cdr_sync u_sync_rst_p (
+    .clk     (pclk_int),
+    .clear_n (presetn),
+    .d       (1'b1),
+    .q       (rst_p_n)
+  );
+
+  // one stage ahead of rst_p_n, so the apb slave can stall a transfer that starts during the release
+  cdr_sync #(
+    .STAGES (1)
+  ) u_sync_rst_p_early (
+    .clk     (pclk_int),
+    .clear_n (presetn),
+    .d       (1'b1),
+    .q       (rst_p_early_n)
+  );
+
+endmodule
