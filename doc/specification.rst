@@ -75,7 +75,7 @@ Compaction
 ----------
 
 A word can qualify up to 16 edges.
-Only the first N kept edges of a word, in time order, are captured, where N is the parameter ``CROSSINGS_PER_WORD`` (8).
+Only the first N kept edges of a word, in time order, are captured, where N is the parameter ``CROSSINGS_PER_WORD`` (6).
 A word that qualified more than N kept edges sets the dropped flag in each of its captured entries and counts once in the dropped-words counter.
 
 Entry format
@@ -105,7 +105,7 @@ A record starts at an accepted ``record_start``.
 - ``adc_valid`` is 1,
 - the block is armed,
 - no record is being captured,
-- the clk_in cycle is not one of the three cycles after the cycle of the previous record's last word (dead time),
+- the clk_in cycle is not one of the three cycles after the cycle of the previous record's last word, or after the cycle in which an ABORT ended it (dead time),
 - the next half of the edge store is free.
 
 Every other cycle with ``record_start`` at 1 is ignored and counts once in the ignored-starts counter.
@@ -180,6 +180,7 @@ On the clk_in side the request loads all settings into one pending set in a sing
 When a record is accepted, its levels and its loop parameters (ui, R, kp, ki) are both taken from the pending set as it stands in that cycle, the levels into the capture's shadow and the loop parameters into the parameter set of the claimed half.
 The shadow levels therefore never change while a record is being captured, and every record is captured and processed with the settings of exactly one ARM.
 While no record is being captured the front end uses the pending set's levels, so the hysteresis state is already settled under them when a record starts.
+A record that ends at its edge limit keeps its levels in use through the dead time after it, because its end is known only a few cycles after its last word.
 
 Resets of one side
 ------------------
@@ -335,7 +336,7 @@ total                                     16
 Throughput
 ----------
 
-At the peak, every word carries N edges and every one of them is captured, so the capture rate is N edges per clk_in cycle (9 G edges/s for N = 8).
+At the peak, every word carries N edges and every one of them is captured, so the capture rate is N edges per clk_in cycle (6.75 G edges/s for N = 6).
 The edge store takes one row of 16 entries per clk_div2 cycle, which is exactly 8 entries per clk_in cycle, so N above 8 cannot be sustained.
 The loop takes one edge per clk_div4 cycle, so a full half of 4,096 edges drains in 4,096 clk_div4 cycles (14.6 us).
 
@@ -372,8 +373,19 @@ TIE k lies in TIE macro (k / 4) mod 4, at address k / 16, in bits 16 * (k mod 4)
 Size
 ----
 
-N is 8 at the first synthesis, which is the structural maximum.
-The cell count at the first synthesis decides the final N within 6 to 8, to come nearest the planned 48,000 placed instances.
+N was 8 at the first synthesis, which is the structural maximum, and is 6 from then on.
+The first synthesis gave these counts, with the 12 macros included:
+
+==  =================  ==========================================
+N   synthesized cells  standard cells after global placement
+==  =================  ==========================================
+8   50,177             49,498 (and 5,172 tap cells)
+7   49,305             not placed
+6   47,327             not placed
+==  =================  ==========================================
+
+The clock tree, hold buffers at the macro inputs and on scan paths, and repair after the tree add about 3,000 to 5,000 cells, so N = 6 comes nearest the planned 48,000 placed instances.
+The peak edge rate scales with N.
 Nothing is padded or cut to reach a size.
 
 Floorplan

@@ -1,7 +1,7 @@
 import math
 from dataclasses import dataclass, field
 
-CROSSINGS_PER_WORD = 8
+CROSSINGS_PER_WORD = 6
 SAMPLES_PER_WORD = 16
 RECORD_EDGES = 4096
 RECORD_WORDS = 32768
@@ -381,6 +381,7 @@ class Model:
         self.records = []
         self.next_half = 0
         self.dead_until = -1
+        self.held_levels = None
         self.landings = {}
         self.cycle = 0
         self.word_times = []
@@ -417,6 +418,7 @@ class Model:
         record.cause = cause
         record.last_cycle = last_cycle
         self.dead_until = last_cycle + DEAD_CYCLES
+        self.held_levels = record.config.levels if cause == CAUSE_EDGES else None
         self.timing.record_ended(record)
         self.record = None
 
@@ -455,7 +457,12 @@ class Model:
         if aborted:
             self.armed = False
 
-        levels = self.record.config.levels if self.record is not None else self.pending.levels
+        if self.record is not None:
+            levels = self.record.config.levels
+        elif self.held_levels is not None and self.cycle <= self.dead_until:
+            levels = self.held_levels
+        else:
+            levels = self.pending.levels
         first_sample = self.frontend.next_index
         edges = self.frontend.take_word(line.data, levels) if line.valid else []
 
@@ -471,6 +478,7 @@ class Model:
         # the word that meets an abort still belongs to the record and keeps its own end cause
         if aborted and self.record is not None:
             self.end_record(CAUSE_ABORT, self.record.last_cycle)
+            self.dead_until = self.cycle + DEAD_CYCLES
 
         # an arm landing with an accepted start leaves that record on the old set
         for command, argument in landed:

@@ -6,8 +6,9 @@ from pathlib import Path
 
 import numpy as np
 
-from cdr_model import (COMMAND_ABORT, COMMAND_ARM, COMMAND_PROGRAM, SAMPLES_PER_WORD, Config,
-                       Line, Model, UncertainOutcome, beat_value)
+from cdr_model import (COMMAND_ABORT, COMMAND_ARM, COMMAND_PROGRAM, CROSSINGS_PER_WORD,
+                       RECORD_EDGES, RECORD_WORDS, SAMPLES_PER_WORD, Config, Line, Model,
+                       UncertainOutcome, beat_value)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -89,12 +90,16 @@ def words_of(samples):
     return [bytes(samples[k:k + SAMPLES_PER_WORD]) for k in range(0, usable, SAMPLES_PER_WORD)]
 
 
-def repeat_word(pattern):
-    return bytes(pattern * (SAMPLES_PER_WORD // len(pattern)))
+def peak_levels(count):
+    """High or low per sample for `count` words of N level changes each, none at sample 0."""
+    base, extra = divmod(SAMPLES_PER_WORD, CROSSINGS_PER_WORD)
+    runs = [base + 1] * extra + [base] * (CROSSINGS_PER_WORD - extra)
+    changes = np.zeros((count, SAMPLES_PER_WORD), dtype=int)
+    changes[:, 1 + np.cumsum([0] + runs[:-1])] = 1
+    return np.cumsum(changes.ravel()) % 2 == 1
 
 
 QUIET_WORD = bytes([QUIET] * SAMPLES_PER_WORD)
-PEAK_WORD = repeat_word([LOW, HIGH, HIGH, LOW])
 
 
 # case building
@@ -108,6 +113,7 @@ class Case:
         self.random = random.Random(seed)
         self.lines = []
         self.model = Model(configs, landing_delay=max(LANDING_DELAYS))
+        self.kept = {}
 
     @property
     def cycle(self):
@@ -120,6 +126,11 @@ class Case:
     def emit(self, line):
         self.lines.append(line)
         self.model.step(line)
+
+        # kept edges of every record word, by record
+        record = self.model.records[-1] if self.model.records else None
+        if line.valid and record is not None and record.last_cycle == self.cycle - 1:
+            self.kept.setdefault(record.number, []).append(record.last_word_kept)
 
     def word(self, data, record_start=False, command=0, argument=0):
         self.emit(Line(command, argument, record_start, True, data))
@@ -175,6 +186,11 @@ class Case:
         assert not self.capturing, f"{self.name}: a record is still being captured"
         assert not self.model.landings
 
+    def check_word_loads(self):
+        loads = [count for kept in self.kept.values() for count in kept]
+        assert CROSSINGS_PER_WORD in loads, f"{self.name}: no word with exactly N kept edges"
+        assert max(loads) > CROSSINGS_PER_WORD, f"{self.name}: no word with more than N kept edges"
+
 
 def stream(words, tail=QUIET_WORD):
     yield from words
@@ -185,6 +201,10 @@ def stream(words, tail=QUIET_WORD):
 def cycle_words(words):
     while True:
         yield from words
+
+
+def peak_words():
+    return cycle_words(words_of(np.where(peak_levels(2), HIGH, LOW)))
 
 
 # results
@@ -267,12 +287,12 @@ def basic():
 
 
 def peak_source(case):
-    """Words of eight edges, with the levels of every sample drawn at random."""
-    pattern = np.array([0, 1, 1, 0] * 4, dtype=bool)
+    """Words of N edges, with the levels of every sample drawn at random."""
+    levels = peak_levels(256)
     while True:
-        low = case.rng.integers(8, 91, (256, 16))
-        high = case.rng.integers(170, 251, (256, 16))
-        yield from words_of(np.where(pattern, high, low).ravel())
+        low = case.rng.integers(8, 91, levels.size)
+        high = case.rng.integers(170, 251, levels.size)
+        yield from words_of(np.where(levels, high, low))
 
 
 def workload():
@@ -294,10 +314,15 @@ def workload():
     case.until_half_free(peak)
     case.start(next(peak))
     case.words([next(peak) for _ in range(255)])
-    case.quiet(8)
-    case.quiet_command(COMMAND_ABORT)
+
+    # the abort window is idle (adc_valid low), so every word of the record keeps its N edges
+    case.emit(Line(COMMAND_ABORT))
+    case.gap(COMMAND_WINDOW)
     case.finish()
-    assert [len(record.entries) for record in case.model.records] == [4096, 4096, 4096, 2048]
+    assert [len(record.entries) for record in case.model.records] == (
+        [RECORD_EDGES] * 3 + [256 * CROSSINGS_PER_WORD])
+    assert all(set(kept) == {CROSSINGS_PER_WORD} for kept in case.kept.values())
+    assert case.model.counters.dropped_words == 0
     return case
 
 
@@ -343,7 +368,7 @@ def prbs_source(case, ui, bits=60000, rise=1.5, seed=1, order=7, jitter=0.02, no
 
 
 def records():
-    settings = Config(ui=ui_register(2.3))
+    settings = Config(ui=ui_register(2.8))
     case = Case("records", [settings], seed=14)
 
     # empty record to the word limit, with a start during it
@@ -364,7 +389,7 @@ def records():
     case.quiet_command(COMMAND_ARM, 0)
 
     # starts during a capture, then the edge limit inside a word
-    source = prbs_source(case, 2.3, seed=0x35)
+    source = prbs_source(case, 2.8, seed=0x35)
     case.start(next(source))
     case.words([next(source) for _ in range(200)])
     case.ignored_start(next(source))
@@ -372,22 +397,24 @@ def records():
     case.ignored_start(next(source))
     case.ignored_start(next(source))
     record = case.model.record
-    while len(record.entries) < 4072 or (4096 - len(record.entries)) % 8 == 0:
+    while (len(record.entries) < RECORD_EDGES - 24
+           or (RECORD_EDGES - len(record.entries)) % CROSSINGS_PER_WORD == 0):
         case.word(next(source))
     case.word(QUIET_WORD)
-    case.until_end(cycle_words([PEAK_WORD]))
-    assert record.cause == 0 and len(record.entries) == 4096
-    assert 0 < record.last_word_captured < record.last_word_kept <= 8
+    peak = peak_words()
+    case.until_end(peak)
+    assert record.cause == 0 and len(record.entries) == RECORD_EDGES
+    assert 0 < record.last_word_captured < record.last_word_kept <= CROSSINGS_PER_WORD
 
     # dead time: three cycles ignored, the fourth accepted
-    case.word(PEAK_WORD)
-    case.ignored_start(PEAK_WORD)
-    case.ignored_start(PEAK_WORD)
-    case.start(PEAK_WORD)
+    case.word(next(peak))
+    case.ignored_start(next(peak))
+    case.ignored_start(next(peak))
+    case.start(next(peak))
     assert case.model.records[-1].start_cycle == record.last_cycle + 4
 
     # abort with edges up to the earliest landing
-    case.words([PEAK_WORD] * 20)
+    case.words([next(peak) for _ in range(20)])
     case.words([next(source) for _ in range(400)])
     case.command(COMMAND_ABORT, data=next(source))
     case.quiet(COMMAND_WINDOW)
@@ -464,6 +491,7 @@ def config():
     case.ignored_start()
     case.finish()
     assert [record.config for record in case.model.records] == [sets[0], sets[1], sets[2], sets[2]]
+    case.check_word_loads()
     return case
 
 
@@ -476,6 +504,10 @@ def stress():
     settings = Config(ui=ui_register(7.3))
     case = Case("stress", [settings], seed=16)
     high = 200
+
+    def toggles(count, first=0):
+        samples = [24] * first + ([high, 24] * 8)[:count]
+        return samples + samples[-1:] * (SAMPLES_PER_WORD - len(samples))
 
     # slow edge crossing mid before the record and qualifying in it
     case.quiet(8)
@@ -490,19 +522,19 @@ def stress():
     case.quiet_command(COMMAND_ARM, 0)
 
     # record to the word limit, opening with a pair that straddles its first sample
-    case.start(bytes([high, 24] * 4 + [high] * 8))
+    case.start(bytes(toggles(CROSSINGS_PER_WORD + 1)))
     long_record = case.model.record
     case.word(bytes([high] * 8 + [24] * 8))
     case.quiet(20)
 
-    # words with more than N edges
-    bursts = [[high, 24] * 8,
-              [high, 24] * 4 + [high] * 8,
-              [24] + [high, 24] * 4 + [24] * 7,
-              [high, 24] * 5 + [24] * 6,
-              [high, 24] * 6 + [24] * 4,
-              [24, high] * 8,
-              [high, 24] * 4 + [24] * 8,
+    # words with more than N edges, and with exactly N
+    bursts = [toggles(16),
+              toggles(CROSSINGS_PER_WORD + 1),
+              toggles(CROSSINGS_PER_WORD, first=1),
+              toggles(CROSSINGS_PER_WORD + 2),
+              toggles(CROSSINGS_PER_WORD + 4),
+              toggles(15, first=1),
+              toggles(CROSSINGS_PER_WORD),
               [24] * 4 + [high] * 11 + [127],
               [high] * 12 + [127] + [24] * 3]
     for burst in bursts:
@@ -536,11 +568,12 @@ def stress():
     case.words(data, gaps=random_gaps(case, len(data), every=12))
 
     # edges in the final words
-    while long_record.words < 32768 - 8:
+    while long_record.words < RECORD_WORDS - 8:
         case.word(QUIET_WORD)
-    case.until_end(cycle_words([PEAK_WORD]))
-    assert long_record.cause == 1 and long_record.last_word_kept == 8
+    case.until_end(peak_words())
+    assert long_record.cause == 1 and long_record.last_word_kept == CROSSINGS_PER_WORD
     case.finish()
+    case.check_word_loads()
     return case
 
 

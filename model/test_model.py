@@ -3,7 +3,8 @@ import pytest
 
 import gen_cases
 from cdr_model import (CAUSE_ABORT, CAUSE_EDGES, CAUSE_WORDS, COMMAND_ABORT, COMMAND_ARM,
-                       G_ONE, RECORD_WORDS, Config, FrontEnd, Line, LoopState, Model,
+                       CROSSINGS_PER_WORD, G_ONE, RECORD_EDGES, RECORD_WORDS, Config,
+                       FrontEnd, Line, LoopState, Model,
                        StoreTiming, UncertainOutcome, beat_value, entry, entry_dropped,
                        entry_rising, entry_time, fraction, golden_pll, loop_step, packet,
                        tie_from_error, trailer)
@@ -34,6 +35,16 @@ def record_of(lines, **options):
 
 def times(record):
     return [entry_time(value) for value in record.entries]
+
+
+def toggles(count, first=0):
+    """Word after low samples whose level changes at `count` samples from sample `first` on."""
+    samples = [24] * first + ([HIGH, 24] * 8)[:count]
+    return samples + samples[-1:] * (16 - len(samples))
+
+
+def crossing_pair(rising):
+    return (24, HIGH) if rising else (HIGH, 24)
 
 
 # hysteresis and crossings
@@ -163,21 +174,23 @@ def test_crossing_at_sample_zero_of_later_word_is_kept():
 
 
 def test_dropped_edges_do_not_count_towards_n():
-    lines = [word(QUIET), word([HIGH, 24] * 4 + [HIGH] * 8, record_start=True)]
+    lines = [word(QUIET), word(toggles(CROSSINGS_PER_WORD + 1), record_start=True)]
     record, model = record_of(lines)
-    assert len(record.entries) == 8
+    assert len(record.entries) == CROSSINGS_PER_WORD
     assert not any(entry_dropped(value) for value in record.entries)
     assert model.counters.dropped_words == 0
 
 
 def test_more_than_n_edges_sets_dropped_flag():
-    lines = [word(QUIET), word(QUIET, record_start=True), word([HIGH, 24] * 8),
-             word([HIGH, 24] * 4 + [24] * 8)]
+    lines = [word(QUIET), word(QUIET, record_start=True), word(toggles(16)),
+             word(toggles(CROSSINGS_PER_WORD))]
     record, model = record_of(lines)
-    assert len(record.entries) == 16
-    assert all(entry_dropped(value) for value in record.entries[:8])
-    assert not any(entry_dropped(value) for value in record.entries[8:])
-    assert times(record)[7] == 1024 + 64 * 7 - fraction(False, HIGH, 24, 128)
+    last = CROSSINGS_PER_WORD - 1
+    rising = last % 2 == 0
+    assert len(record.entries) == 2 * CROSSINGS_PER_WORD
+    assert all(entry_dropped(value) for value in record.entries[:CROSSINGS_PER_WORD])
+    assert not any(entry_dropped(value) for value in record.entries[CROSSINGS_PER_WORD:])
+    assert times(record)[last] == 1024 + 64 * last - fraction(rising, *crossing_pair(rising), 128)
     assert model.counters.dropped_words == 1
     assert record.dropped
 
@@ -192,17 +205,24 @@ def test_entry_layout():
 # record control
 
 def peak_words(count):
-    return [word([24, HIGH, HIGH, 24] * 4) for _ in range(count)]
+    levels = gen_cases.peak_levels(count)
+    return [word(data) for data in gen_cases.words_of(np.where(levels, HIGH, 24))]
+
+
+# the opening word has two edges, so the edge limit falls inside a peak word for N of 6 to 8
+OPENING = toggles(2, first=14)
+OPENING_REST = (RECORD_EDGES - 2) % CROSSINGS_PER_WORD
+LIMIT_WORDS = (RECORD_EDGES - 2 + CROSSINGS_PER_WORD - 1) // CROSSINGS_PER_WORD
 
 
 def test_edge_limit_inside_a_word():
-    lines = [word(QUIET), word([24] * 12 + [HIGH, 24, HIGH, 24], record_start=True)]
-    lines += peak_words(520)
+    lines = [word(QUIET), word(OPENING, record_start=True)]
+    lines += peak_words(LIMIT_WORDS + 8)
     record, model = record_of(lines)
-    assert len(record.entries) == 4096
+    assert len(record.entries) == RECORD_EDGES
     assert record.cause == CAUSE_EDGES
-    assert record.words == 513
-    assert (record.last_word_captured, record.last_word_kept) == (4, 8)
+    assert record.words == 1 + LIMIT_WORDS
+    assert (record.last_word_captured, record.last_word_kept) == (OPENING_REST, CROSSINGS_PER_WORD)
 
 
 def test_word_limit_and_empty_record():
@@ -213,15 +233,19 @@ def test_word_limit_and_empty_record():
 
 
 def test_edges_and_words_in_one_word_give_edges():
-    lines = [word(QUIET), word(QUIET, record_start=True)] + peak_words(511)
-    lines += [word(QUIET)] * (RECORD_WORDS - 513) + peak_words(1)
+    filled = (RECORD_EDGES - 1) // CROSSINGS_PER_WORD
+    peaks = peak_words(filled)
+    filler = word([peaks[-1].data[-1]] * 16)
+    lines = [word(QUIET), word(QUIET, record_start=True)] + peaks
+    lines += [filler] * (RECORD_WORDS - 2 - filled) + peak_words(1)
     record, _ = record_of(lines)
-    assert (record.words, len(record.entries), record.cause) == (RECORD_WORDS, 4096, CAUSE_EDGES)
+    assert (record.words, len(record.entries), record.cause) == (
+        RECORD_WORDS, RECORD_EDGES, CAUSE_EDGES)
 
 
 def full_record():
-    lines = [word(QUIET), word([24] * 12 + [HIGH, 24, HIGH, 24], record_start=True)]
-    return lines + peak_words(512)
+    lines = [word(QUIET), word(OPENING, record_start=True)]
+    return lines + peak_words(LIMIT_WORDS)
 
 
 def test_dead_time_is_three_cycles():
@@ -257,7 +281,7 @@ def test_start_while_half_busy_is_ignored():
     model = run(lines, delay=2)
     assert (model.counters.records, model.counters.ignored_starts) == (2, 1)
 
-    busy = lines + [word(QUIET)] * (end + 4 * 4096 - len(lines) - 1)
+    busy = lines + [word(QUIET)] * (end + 4 * RECORD_EDGES - len(lines) - 1)
     model = run(busy + [word(QUIET, record_start=True)], delay=2)
     assert (model.counters.records, model.counters.ignored_starts) == (2, 2)
 
@@ -326,14 +350,21 @@ def test_abort_keeps_the_word_it_meets():
 def test_arm_during_capture_applies_to_next_record():
     other = Config(lower=50, mid=100, upper=220, kp=10, ki=20, ui=100000)
     lines = [word(QUIET), word(QUIET, record_start=True)]
-    lines += [word(QUIET, command=COMMAND_ARM, argument=1)] + peak_words(520)
+    words = (RECORD_EDGES + CROSSINGS_PER_WORD - 1) // CROSSINGS_PER_WORD
+    lines += [word(QUIET, command=COMMAND_ARM, argument=1)] + peak_words(words + 8)
     lines += [word(QUIET)] * 8 + [word(QUIET, record_start=True)] + [word(QUIET)] * 4
     model = run(lines, configs=[CONFIG, other], delay=3)
     assert [record.config for record in model.records] == [CONFIG, other]
     first = model.records[0]
     assert first.entries[0] == entry(True, False, 2048 + 64 - fraction(True, 24, HIGH, 128))
-    assert len(first.entries) == 4096
-    assert entry_time(first.entries[-1]) == 1024 * 513 + 64 * 15 - fraction(False, HIGH, 24, 128)
+    assert len(first.entries) == RECORD_EDGES
+
+    # last entry, inside the final peak word
+    levels = gen_cases.peak_levels(words)
+    position = np.flatnonzero(np.diff(levels))[RECORD_EDGES - 1] + 1
+    rising = bool(levels[position])
+    assert entry_time(first.entries[-1]) == (
+        1024 * 2 + 64 * position - fraction(rising, *crossing_pair(rising), 128))
 
 
 def test_arm_meeting_start_leaves_old_settings():
@@ -348,7 +379,7 @@ def test_arm_meeting_start_leaves_old_settings():
 def test_one_arm_serves_several_records():
     lines = [word(QUIET)]
     for _ in range(3):
-        lines += [word([24] * 12 + [HIGH, 24, HIGH, 24], record_start=True)] + peak_words(512)
+        lines += [word(OPENING, record_start=True)] + peak_words(LIMIT_WORDS)
         lines += [word(QUIET)] * 20000
     model = run(lines)
     assert [record.cause for record in model.records] == [CAUSE_EDGES] * 3

@@ -1,5 +1,5 @@
 module dragontail_cdr #(
-  parameter int CROSSINGS_PER_WORD = 8
+  parameter int CROSSINGS_PER_WORD = 6
 ) (
   input  logic         clk_in,
   input  logic         rst_n,
