@@ -71,6 +71,39 @@ module cdr_clkgen (
     .q       (rst_div4_n)
   );
 
+  // release check of the divided resets
+  // A divided domain must see its reset released only across a divided period, so the clk_in
+  // cycles between the last two edges of its clock are counted and checked in simulation.
+  logic [2:0] cycle_count;
+  logic [2:0] div2_edge_cycle;
+  logic [2:0] div4_edge_cycle;
+  logic       div2_released;
+  logic       div4_released;
+
+  always_ff @(posedge clk_in) begin
+    if (!rst_in_n) begin
+      cycle_count <= 3'd0;
+    end else begin
+      cycle_count <= cycle_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    div2_edge_cycle <= cycle_count;
+    div2_released <= rst_div2_n;
+    if (rst_div2_n && !div2_released && !test_mode) begin
+      assert (3'(cycle_count - div2_edge_cycle) == 3'd2);
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    div4_edge_cycle <= cycle_count;
+    div4_released <= rst_div4_n;
+    if (rst_div4_n && !div4_released && !test_mode) begin
+      assert (3'(cycle_count - div4_edge_cycle) == 3'd4);
+    end
+  end
+
   // apb clock and reset
   cdr_clock_mux u_pclk_mux (
     .clk0    (pclk),
