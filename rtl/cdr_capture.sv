@@ -185,10 +185,15 @@ module cdr_capture #(
       shadow_lower <= pending_lower;
       shadow_mid <= pending_mid;
       shadow_upper <= pending_upper;
-      param_ui[24*next_half +: 24] <= pending_ui;
-      param_recip[27*next_half +: 27] <= pending_recip;
-      param_kp[8*next_half +: 8] <= pending_kp;
-      param_ki[8*next_half +: 8] <= pending_ki;
+    end
+    // one constant slice per half: Yosys reads a part-select write at a variable offset as a write of the first slice
+    for (int half = 0; half < 2; half++) begin
+      if (accept && next_half == 1'(half)) begin
+        param_ui[24*half +: 24] <= pending_ui;
+        param_recip[27*half +: 27] <= pending_recip;
+        param_kp[8*half +: 8] <= pending_kp;
+        param_ki[8*half +: 8] <= pending_ki;
+      end
     end
   end
 

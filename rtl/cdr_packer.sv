@@ -284,10 +284,13 @@ module cdr_packer #(
   end
 
   always_ff @(posedge clk_div2) begin
-    if (declare) begin
-      desc_count[13*declare_half +: 13] <= declare_count;
-      desc_cause[2*declare_half +: 2] <= declare_cause;
-      desc_dropped[declare_half] <= declare_dropped;
+    // one constant slice per half: Yosys reads a part-select write at a variable offset as a write of the first slice
+    for (int half = 0; half < 2; half++) begin
+      if (declare && declare_half == 1'(half)) begin
+        desc_count[13*half +: 13] <= declare_count;
+        desc_cause[2*half +: 2] <= declare_cause;
+        desc_dropped[half] <= declare_dropped;
+      end
     end
   end
 

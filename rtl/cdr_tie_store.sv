@@ -25,7 +25,7 @@ module cdr_tie_store (
 
   // collection of four TIEs per macro word
   logic [11:0] write_index;
-  logic [47:0] lane_buffer;
+  logic [15:0] lane_held [3];
   logic        write_valid;
   logic [1:0]  write_macro;
   logic [7:0]  write_address;
@@ -49,22 +49,26 @@ module cdr_tie_store (
   end
 
   // lanes above the last TIE of a record are written as zero
+  // one register per lane: Yosys reads a part-select write at a variable offset as a write of the first slice
   always_ff @(posedge clk_div4) begin
-    if (tie_valid) begin
-      lane_buffer[16*lane +: 16] <= tie_value;
+    for (int slot = 0; slot < 3; slot++) begin
+      if (tie_valid && lane == 2'(slot)) begin
+        lane_held[slot] <= tie_value;
+      end
     end
     if (word_complete) begin
       write_macro <= write_index[3:2];
       write_address <= write_index[11:4];
-      for (int slot = 0; slot < 4; slot++) begin
-        if (slot < int'(lane)) begin
-          write_data[16*slot +: 16] <= lane_buffer[16*slot +: 16];
-        end else if (slot == int'(lane)) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        if (2'(slot) < lane) begin
+          write_data[16*slot +: 16] <= lane_held[slot];
+        end else if (2'(slot) == lane) begin
           write_data[16*slot +: 16] <= tie_value;
         end else begin
           write_data[16*slot +: 16] <= '0;
         end
       end
+      write_data[63:48] <= (lane == 2'd3) ? tie_value : '0;
     end
   end
 
