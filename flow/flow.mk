@@ -1,0 +1,121 @@
+FLOW_SAVED_GOAL := $(.DEFAULT_GOAL)
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+NUM_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/dragontail_cdr/base
+FLOW_REPORTS = $(FLOW_BUILD)/dragontail_cdr
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_CONFIG = $(PROJECT_DIR)/flow/config.mk
+OPENROAD ?= openroad
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on make's command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Yosys's abc hangs with TERM unset and a long TMPDIR.
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_CONFIG) PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(RTL_FILES)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_PYTHON = env TMPDIR=/tmp $(OPENROAD) -python -no_splash -exit -threads $(NUM_CORES)
+flow_time = env time -f '$(1): elapsed %e s, peak memory %M kB' -a -o $(FLOW_REPORTS)/stage_times.txt
+
+# content stamps
+# A stamp changes only when the content of its inputs does, so a stage reruns on a real change and not
+# on a touched file. The third argument is a command whose output counts as an input too.
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE $(4)
+	@mkdir -p $$(@D) $(FLOW_REPORTS)
+	@{ sha256sum $(2) 2>&1; $(3); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis reads only the part of the config above its timing corners.
+SYNTH_SETTINGS = sed '/^\# timing corners/,$$$$d' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
+STAGE_SETTINGS = cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/flow.sdc,$(SYNTH_SETTINGS)))
+$(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
+	$(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pdn.tcl,\
+	$(STAGE_SETTINGS),$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+	$(PROJECT_DIR)/flow/scan_stitch.tcl,$(STAGE_SETTINGS),$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call content_stamp,detail,$(FLOW_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/flow/place_repair.tcl \
+	$(PROJECT_DIR)/flow/connect_supplies.tcl,$(STAGE_SETTINGS),$(FLOW_RESULTS)/3_3_place_gp.odb))
+
+.PHONY: FORCE synth floorplan place place-report ci-place check-floorplan check-cases flow-settings
+FORCE:
+
+# synthesis
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc &: $(FLOW_STAMPS)/synth.sha
+	$(call flow_time,synthesis) $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# floorplan
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc &: $(FLOW_STAMPS)/floorplan.sha
+	$(call flow_time,outline) $(ORFS_PYTHON) $(PROJECT_DIR)/flow/floorplan.py outline \
+		$(FLOW_RESULTS)/1_synth.odb $(FLOW_REPORTS)
+	$(call flow_time,floorplan and scan flops) $(ORFS) do-2_1_floorplan
+	$(call flow_time,macros and pins) $(ORFS_PYTHON) $(PROJECT_DIR)/flow/floorplan.py place \
+		$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb
+	$(call flow_time,taps and power grid) $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# placement
+# The floorplan places every pin, so the flow's own pin placement is skipped and its input is the floorplan.
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(call flow_time,global placement and scan chains) $(ORFS) do-3_3_place_gp
+
+$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc &: $(FLOW_STAMPS)/detail.sha
+	$(call flow_time,repair and detailed placement) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# placed timing and picture
+# Timing is that of sign-off's func mode, at SS for setup and at FF for hold, with ideal clocks.
+place-report: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report \
+		PLACED_ODB=$(FLOW_RESULTS)/3_place.odb REPORT_DIR=$(FLOW_REPORTS) \
+		MODE_SDC=$(PROJECT_DIR)/constraints/func.sdc
+	klayout -zz -r $(PROJECT_DIR)/flow/layout_picture.py \
+		-rd shapes_path=$(FLOW_REPORTS)/3_place_shapes.tsv -rd png_path=$(FLOW_REPORTS)/3_place.png
+	cat $(FLOW_REPORTS)/place_report.txt
+
+# checks
+flow-settings:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_settings.tcl RUN_LOG_NAME_STEM=settings \
+		SETTINGS_FILE=$(FLOW_REPORTS)/settings.txt
+
+# the newer of the placed and the globally placed database
+CHECK_DB ?= $(firstword $(shell ls -t $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_3_place_gp.odb 2>/dev/null) \
+	$(FLOW_RESULTS)/3_3_place_gp.odb)
+
+check-floorplan: flow-settings
+	$(ORFS_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --odb $(CHECK_DB) \
+		--settings $(FLOW_REPORTS)/settings.txt --outline $(FLOW_REPORTS)/floorplan.json \
+		--rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# Every check above must fail on its bad input under tests/cases/flow.
+check-cases: flow-settings
+	ORFS_RUN="$(ORFS) run" $(PROJECT_DIR)/scripts/check_cases.sh $(FLOW_BUILD)/cases $(CHECK_DB) \
+		$(FLOW_REPORTS)/settings.txt $(FLOW_REPORTS)/floorplan.json \
+		$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# CI: the flow through global placement, its constraints, macros and supplies, sign-off's early
+# checks and the floorplan and scan targets
+ci-place: NUM_CORES = 8
+ci-place: CHECK_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
+ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
+		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk check-floorplan CHECK_DB=$(CHECK_DB) NUM_CORES=8 \
+		PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) RTL_FILES='$(RTL_FILES)'
+	cd $(PROJECT_DIR) && signoff run signoff/dragontail_cdr.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb \
+		--out build/signoff-early
+
+.DEFAULT_GOAL := $(FLOW_SAVED_GOAL)

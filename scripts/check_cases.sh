@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# usage: check_cases.sh BUILD_DIR ODB SETTINGS OUTLINE RTLIL, with the flow's make command in ORFS_RUN
+set -uo pipefail
+build=$1
+odb=$2
+settings=$3
+outline=$4
+rtlil=$5
+scripts=$(cd "$(dirname "$0")" && pwd)
+cases=$(cd "$scripts/../tests/cases/flow" && pwd)
+project=$(cd "$scripts/.." && pwd)
+mkdir -p "$build"
+passed=0
+failed=0
+
+floorplan_check() {
+    openroad -python -no_splash -exit "$scripts/check_floorplan.py" "$@" 2>&1
+}
+
+place_check() {
+    eval "$ORFS_RUN RUN_SCRIPT=$scripts/check_place.tcl RUN_LOG_NAME_STEM=check_case CHECK_ODB=$1 CHECK_SDC=$2" 2>&1
+}
+
+expect() {
+    local name=$1 item=$2 output=$3
+    if grep -q "^FAIL $item:" <<<"$output"; then
+        echo "case $name: fails as expected: $(grep -m1 "^FAIL $item:" <<<"$output")"
+        passed=$((passed + 1))
+    else
+        echo "case $name: did not fail on $item"
+        grep -E "^(PASS|FAIL)" <<<"$output" | head -20
+        failed=$((failed + 1))
+    fi
+}
+
+mutate() {
+    openroad -python -no_splash -exit "$cases/$1.py" "$odb" "$build/$1.odb" > "$build/$1.log" 2>&1
+}
+
+# floorplan and scan targets
+for pair in macro_rotated:macros pin_side:pins cell_in_halo:keepouts chain_broken:chains; do
+    name=${pair%%:*}
+    mutate "$name"
+    expect "$name" "${pair##*:}" "$(floorplan_check --odb "$build/$name.odb" --settings "$settings" \
+        --outline "$outline" --rtlil "$rtlil")"
+done
+expect outline_overfull utilization "$(floorplan_check --odb "$odb" --settings "$settings" \
+    --outline "$cases/outline_overfull.json" --rtlil "$rtlil")"
+expect settings_top_layer layers "$(floorplan_check --odb "$odb" --settings "$cases/settings_top_layer.txt" \
+    --outline "$outline" --rtlil "$rtlil")"
+expect missing_rtlil input "$(floorplan_check --odb "$odb" --settings "$settings" --outline "$outline" \
+    --rtlil "$build/no_such.rtlil")"
+
+# constraints, macros and supplies
+mutate macro_overlap
+expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/flow.sdc")"
+mutate supply_open
+expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/flow.sdc")"
+expect unmatched_constraint sdc "$(place_check "$odb" "$cases/unmatched_constraint.sdc")"
+expect unconstrained_outputs unconstrained "$(place_check "$odb" "$cases/unconstrained_outputs.sdc")"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
