@@ -23,7 +23,7 @@ step() {
 signoff_step() {
     local out=$1
     shift
-    signoff run signoff/dragontail_cdr.toml "$@" --out "$out" > "$out.log" 2>&1
+    signoff run signoff/dragontail_cdr.toml "$@" -j 8 --out "$out" > "$out.log" 2>&1
     local status=$?
     tail -40 "$out.log"
     local verdict
