@@ -49,8 +49,8 @@ DR15   high      A record that started right after a full last row needed a seco
                  lost
 DR16   medium    A short rst_n pulse between two pclk edges left the ARM handshake      The pclk view of the clk_in reset asserts asynchronously and           bench ``resets``
                  hung, since the pclk side never saw the reset                          releases on pclk, so a pulse of any width withdraws the request
-DR17   medium    The divided domains could leave reset while the gates still            The divided resets are released by synchronisers on the divided        four-state reset simulation (not yet
-                 passed every clk_in pulse, against logic timed for the divided         clocks, after the clk_in reset has started the dividers                run); bench runs
+DR17   medium    The divided domains could leave reset while the gates still            The divided resets are released by synchronisers on the divided        release assertion of the divided
+                 passed every clk_in pulse, against logic timed for the divided         clocks, after the clk_in reset has started the dividers                resets, in every bench run
                  period
 DR18   low       The plan did not say what ends the armed state, nor what an            The block stays armed until ABORT or a clk_in reset; ABORT always      bench ``config`` and ``apb``
                  ABORT with no record running does                                      disarms and ends a running record with a trailer; with no record

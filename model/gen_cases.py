@@ -8,7 +8,7 @@ import numpy as np
 
 from cdr_model import (COMMAND_ABORT, COMMAND_ARM, COMMAND_PROGRAM, CROSSINGS_PER_WORD,
                        RECORD_EDGES, RECORD_WORDS, SAMPLES_PER_WORD, Config, Line, Model,
-                       UncertainOutcome, beat_value)
+                       UncertainOutcome, beat_value, entry_rising, entry_time)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -418,6 +418,24 @@ def records():
     case.words([next(source) for _ in range(400)])
     case.command(COMMAND_ABORT, data=next(source))
     case.quiet(COMMAND_WINDOW)
+    waiting = case.model.records[-1]
+
+    # 17 edges in half A while the record in half B waits for the stream
+    # the last TIE opens a new TIE store row, and the abort line lies far enough ahead of the earliest take
+    # of half B that a landing within 40 cycles declares both halves at once
+    case.quiet_command(COMMAND_ARM, 0)
+    case.until_half_free()
+    case.start()
+    pulses = [QUIET] * 2 + [HIGH] * 4 + [QUIET] * 4 + [HIGH] * 4 + [QUIET] * 2
+    case.words([bytes(pulses)] * 4 + [bytes([QUIET] * 8 + [HIGH] * 8)])
+    abort_cycle = case.cycle
+    case.command(COMMAND_ABORT, data=bytes([HIGH] * 16))
+    case.words([bytes([HIGH] * 16)] * COMMAND_WINDOW)
+    short = case.model.records[-1]
+    assert waiting.half == 1 and short.half == 0 and short.cause == 2
+    assert len(short.entries) == 17
+    assert len(short.entries) != len(waiting.entries)
+    assert abort_cycle + LANDING_DELAYS[1] < record.last_cycle + 4 * RECORD_EDGES + RECORD_EDGES // 4
     case.finish()
     return case
 
@@ -566,6 +584,19 @@ def stress():
     data = words_of(quantize(nrz(runs, 7.3, 4.0, int(4000 * 7.3), jitter=0.03, rng=case.rng),
                              noise=2.0, rng=case.rng))
     case.words(data, gaps=random_gaps(case, len(data), every=12))
+
+    # slow edge whose crossing lies 3,000 valid words before its qualifying word, with gaps between
+    case.quiet(8)
+    shelf = (settings.mid + settings.upper) // 2
+    case.word(bytes([QUIET] * 9 + [shelf] * 7))
+    crossing_word = long_record.words - 1
+    case.words([bytes([shelf] * 16)] * 2999, gaps=random_gaps(case, 2999, every=400, longest=2))
+    captured = len(long_record.entries)
+    case.word(bytes([shelf] * 5 + [high] * 11))
+    slow_edge = long_record.entries[-1]
+    assert len(long_record.entries) == captured + 1 and long_record.words - 1 - crossing_word == 3000
+    assert entry_rising(slow_edge) and entry_time(slow_edge) >> 10 == crossing_word
+    case.word(bytes([high] * 3 + [QUIET] * 13))
 
     # edges in the final words
     while long_record.words < RECORD_WORDS - 8:
