@@ -14,7 +14,7 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
 
 early: build/flow/results/asap7/dragontail_cdr/base/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early

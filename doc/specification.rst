@@ -399,23 +399,23 @@ It is sized so that standard cells fill 53% of the core area that the macros and
 With the planned 7,000 um2 of standard cells and the 14,045 um2 of the 12 macros, this gives a core near 227 x 142 um, in which the macros take about 45%.
 The outline is derived again from the synthesized netlist by the floorplan script and is fixed at RTL freeze.
 
-The macro row sets the width.
+The macro row sets the least width of the core.
 Each pair is two 16.72 um macros across a 9 um channel, and the two TIE stacks face each other across a channel of the same width, with 3 um between the backs of neighbouring groups and a 1.5 um halo at the ends, so the row is 227.2 um long and blocks 19,426 um2 with its halos and channels.
 The 9 um channel holds both macros' M4 pin edges (267 pins each), the pair's read mux and about five hold buffers on each macro input, some 150 um2 of cells in 6 um of rows.
 
 ===============================================  ==================  ===================
-quantity                                         plan estimate       r02 netlist (N = 6)
+quantity                                         plan estimate       r03 netlist (N = 6)
 ===============================================  ==================  ===================
-standard cells, scan flops included (um2)        7,000               6,601
+standard cells, scan flops included (um2)        7,000               6,668
 macros (um2)                                     14,045              14,045
 macros, halos and channels (um2)                 not given           19,426
-free core area at 53% (um2)                      13,208              12,478
-core (um)                                        227 x 142           227.2 x 140.4
-die, with a 2.16 um margin (um)                  not given           231.6 x 144.7
+free core area at 53% (um2)                      13,208              12,592
+core (um)                                        227 x 142           227.6 x 140.7
+die, with a 2.16 um margin (um)                  not given           231.9 x 145.0
 ===============================================  ==================  ===================
 
-For the r02 netlist the 53% rule alone would give a core narrower than the macro row, so the core is widened to the row and the cells fill 52.9% of the free area.
-A smaller netlist would therefore fill less than 53%, and a larger one would grow the core in both directions at 1.6:1.
+The r03 core is only 0.4 um wider than the macro row.
+A netlist a few percent smaller would give a core narrower than the row, so the script then widens the core to the row and the cells fill less than 53% of the free area.
 
 Macro row
 ---------

@@ -35,7 +35,7 @@ rm -rf build/ci
 mkdir -p build/ci
 
 step "reference model tests" python3 -m pytest -q model
-step "sign-off lock, design, bench and mutants" signoff_step build/ci/function --only lock,design,bench,mutants
+step "sign-off lock, design, bench, mutants and coverage" signoff_step build/ci/function --only lock,design,bench,mutants,coverage
 step "flow through global placement, early sign-off, floorplan and scan targets" make ci-place
 
 for name in "${missed[@]}"; do

@@ -1,0 +1,75 @@
+# dragontail-cdr
+
+dragontail-cdr is the clock-recovery and time-interval-error (TIE) engine of one channel of an oscilloscope acquisition ASIC.
+It takes sixteen 8-bit ADC samples per clk_in cycle, times every hysteresis-qualified edge to 1/64 sample, stores records of up to 4,096 edges in two ping-pong halves, runs a second-order golden PLL over each record on clk_div4 and streams one 16-bit TIE per edge over AXI4-Stream.
+It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram macros, built with OpenROAD-flow-scripts.
+
+![placed layout](runs/r03_place.png)
+
+The design is **not signed off**.
+It has been taken through detailed placement only: clock trees, routing and a whole sign-off run are still to come.
+
+## Targets and measured results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| clk_in setup at SS, placed, ideal clocks | WNS no worse than about -45 ps | -4.0 ps (TNS -6.1 ps, 3 endpoints) | r03, 644d244 |
+| clk_div2 / clk_div4 / pclk setup at SS, placed | no worse than about 5% of the period | +621.1 / +1.0 / +2,139.1 ps | r03, 644d244 |
+| placed instances (standard cells, no taps) | about 48,000 | 47,243 (52,394 with taps and macros) | r03, 644d244 |
+| utilization of the core that macros and halos leave free | 53% | 52.9% synthesized, 52.7% placed | r03, 644d244 |
+| outline | 1.6:1, long side east-west | 231.9 x 145.0 um die, 227.6 x 140.7 um core | r03, 644d244 |
+| SLVT share of instances | at most 28% | 11.5% of standard cells, placed | r03, 644d244 |
+| scan chains | 16, balanced | 16 chains of 409 to 410 flops | r03, 644d244 |
+| capture rate at the peak against N | at least N (6) edges per clk_in cycle | 6.000 | bench `workload`, c567415 |
+| loop rate | at least 1.0 edges per clk_div4 cycle | 1.000 | bench `workload`, c567415 |
+| bench runs on the RTL | all pass | 8 of 8 | sign-off `bench`, c567415 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants`, c567415 |
+| coverage of lines and branches | 90% | 99.3% of lines, 98.7% of branches | sign-off `coverage`, c567415 |
+| latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions, c567415 |
+| insertion, skew, arrival difference at crossings | 420, 80, 80 ps | not measured: no clock tree yet | |
+| static IR drop | 3% per rail | not measured | |
+| setup and hold, both modes, both corners, routed | no violation | not run | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| doc/ | specification, interface description, design review |
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | top-level testbench and the macro simulation models |
+| model/ | bit-exact reference model, its tests and the case generator |
+| tests/cases/ | generated bench cases and the flow checks' bad inputs |
+| constraints/ | SDC for the modes `func` and `shift`, and the flow's own SDC |
+| flow/ | OpenROAD-flow-scripts configuration, hooks, floorplan and power grid |
+| scripts/ | CI driver and the floorplan and scan check |
+| signoff/ | sign-off configuration, locked limits and the pending list |
+| runs/ | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed `signoff` command (version 1.6), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator, KLayout, Python 3.11 with pytest, and the ASAP7 kit of the flow.
+Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr.toml` signs the block off.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, sign-off lock, design, bench, mutants and coverage, the flow through global placement with its checks, sign-off's early checks on the placed database, and the floorplan and scan check; it ends with a line `N passed, M failed` |
+| `make synth`, `make floorplan`, `make place` | the flow to a placed database under build/flow |
+| `make place-report` | placed timing at SS and FF and the layout picture |
+| `make cases` | regenerates tests/cases from the reference model |
+| `make function` | sign-off's function checks alone |
+
+build/ is a link to a folder under /var/cache on the machine that runs the flow, so a fresh checkout starts empty.
+
+## Open items
+
+Every open item stands in signoff/pending with its figure.
+The main ones are the clock trees and their balancing, hold repair, routing, the power grid's drop, the whole sign-off run in both modes at both corners, the project's clock report, the four-state simulation of the netlist and the scan shift simulation.
+
+Four mutants survive sign-off's mutant check, and none of them changes a port within the specification:
+
+- the dropped flag of a stored entry (bit 29) is never read, because the loop reads only the time field and the trailer's flag takes another path,
+- the load enable of the edge store's read register only skips loads in cycles in which the loop does not sample it,
+- the clear of the APB decode flag matters only for a setup phase longer than one cycle, which the APB protocol does not allow,
+- the clk_in side's wait for the snapshot request to be seen low after a reset only delays the next snapshot by one pclk cycle.
