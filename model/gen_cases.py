@@ -19,6 +19,10 @@ LANDING_DELAYS = (4, 40, 150, 400, 800, 1500)
 COMMAND_WINDOW = max(LANDING_DELAYS) + 16
 LEAD_IN = 16
 
+# The testbench reaches line 0 of every case after the same setup sequence, so the parity
+# of a line gives its clk_div2 phase. The dead time is checked after a last word in each phase.
+DEAD_TIME_PARITY = {"records": 1, "stress": 0}
+
 QUIET = 24
 LOW = 24
 HIGH = 232
@@ -114,6 +118,7 @@ class Case:
         self.lines = []
         self.model = Model(configs, landing_delay=max(LANDING_DELAYS))
         self.kept = {}
+        self.dead_time_ends = []
 
     @property
     def cycle(self):
@@ -162,6 +167,22 @@ class Case:
         else:
             self.gap(record_start=True)
         assert self.model.counters.ignored_starts == ignored + 1
+
+    def dead_time(self, source):
+        """Offers record_start in each cycle after the last word of a record until one is accepted."""
+        ended = self.model.records[-1]
+        ignored = self.model.counters.ignored_starts
+        offsets = []
+        counts = []
+        while self.model.records[-1] is ended and len(offsets) < 8:
+            offsets.append(self.cycle - ended.last_cycle)
+            self.word(next(source), record_start=True)
+            counts.append(self.model.counters.ignored_starts - ignored)
+        assert offsets == [1, 2, 3, 4], f"{self.name}: starts at {offsets} after the last word"
+        assert counts == [1, 2, 3, 3], f"{self.name}: ignored starts counted as {counts}"
+        assert ended.last_cycle % 2 == DEAD_TIME_PARITY[self.name], (
+            f"{self.name}: last word at cycle {ended.last_cycle}")
+        self.dead_time_ends.append(ended.last_cycle)
 
     def command(self, command, argument=0, data=QUIET_WORD):
         self.word(data, command=command, argument=argument)
@@ -407,10 +428,7 @@ def records():
     assert 0 < record.last_word_captured < record.last_word_kept <= CROSSINGS_PER_WORD
 
     # dead time: three cycles ignored, the fourth accepted
-    case.word(next(peak))
-    case.ignored_start(next(peak))
-    case.ignored_start(next(peak))
-    case.start(next(peak))
+    case.dead_time(peak)
     assert case.model.records[-1].start_cycle == record.last_cycle + 4
 
     # abort with edges up to the earliest landing
@@ -603,6 +621,20 @@ def stress():
         case.word(QUIET_WORD)
     case.until_end(peak_words())
     assert long_record.cause == 1 and long_record.last_word_kept == CROSSINGS_PER_WORD
+
+    # dead time after an edge limit, in the other pair phase
+    peak = peak_words()
+    span = -(-RECORD_EDGES // CROSSINGS_PER_WORD)
+    case.until_half_free()
+    case.quiet(max(case.model.timing.certain_free_at(long_record.half) - span - 3 - case.cycle, 0))
+    if (case.cycle + span - 1) % 2 != DEAD_TIME_PARITY[case.name]:
+        case.quiet(1)
+    case.start(next(peak))
+    edge_record = case.model.record
+    case.until_end(peak)
+    assert edge_record.cause == 0 and edge_record.last_cycle == edge_record.start_cycle + span - 1
+    case.dead_time(peak)
+    case.until_end(peak)
     case.finish()
     case.check_word_loads()
     return case
@@ -617,12 +649,19 @@ def main():
     arguments = parser.parse_args()
     builders = [builder for builder in CASE_BUILDERS
                 if not arguments.names or builder.__name__ in arguments.names]
+    ends = {}
     for builder in builders:
         case = builder()
         beats, counters = write_case(case)
+        ends[case.name] = case.dead_time_ends
         print(f"{case.name:10} {len(case.lines):6} cycles {len(beats):5} beats "
               f"records {counters.records} ignored {counters.ignored_starts} "
               f"dropped words {counters.dropped_words}")
+
+    # dead time in both pair phases
+    if set(DEAD_TIME_PARITY) <= set(ends):
+        parities = {end % 2 for name in DEAD_TIME_PARITY for end in ends[name]}
+        assert parities == {0, 1}, f"dead time checked after last words of parity {parities} only"
 
 
 if __name__ == "__main__":
