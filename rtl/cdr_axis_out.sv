@@ -88,8 +88,10 @@ module cdr_axis_out (
           beat <= '0;
           beat_index <= '0;
           buffer_valid <= 1'b0;
-          if (drain_active) begin
-            state <= (drain_count == 13'd0) ? TRAILER : DATA;
+          if (drain_active && drain_count == 13'd0) begin
+            state <= TRAILER;
+          end else if (drain_active) begin
+            state <= DATA;
           end
         end
         DATA: begin

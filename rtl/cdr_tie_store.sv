@@ -141,8 +141,13 @@ module cdr_tie_store (
     check_tag <= drain_tag;
   end
 
+  // reset, because the stream reloads its byte enables from the count while idle
   always_ff @(posedge clk_div4) begin
-    if (record_done) begin
+    if (!rst_div4_n) begin
+      drain_count <= '0;
+      drain_cause <= '0;
+      drain_dropped <= 1'b0;
+    end else if (record_done) begin
       drain_count <= record_count;
       drain_cause <= record_cause;
       drain_dropped <= record_dropped;

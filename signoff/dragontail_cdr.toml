@@ -1,9 +1,13 @@
 include = "signoff/dragontail_cdr.limits.toml"
 design = "design.json"
 
+# the layout to judge; a working run may point it at an earlier stage's database (-D layout=3_place)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/dragontail_cdr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dragontail_cdr/base/6_final.odb"
+odb = "build/flow/results/asap7/dragontail_cdr/base/${layout}.odb"
 gds = "build/flow/results/asap7/dragontail_cdr/base/6_final.gds"
 
 [[mode]]
