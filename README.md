@@ -25,6 +25,8 @@ It has been taken through detailed placement only: clock trees, routing and a wh
 | bench runs on the RTL | all pass | 8 of 8 | sign-off `bench`, c567415 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants`, c567415 |
 | coverage of lines and branches | 90% | 99.3% of lines, 98.7% of branches | sign-off `coverage`, c567415 |
+| four-state simulation: divided clocks rise with clk_in, no control output unknown after reset | pass | pass on the RTL and on the synthesized netlist | `scripts/four_state.sh`, 4f21481 |
+| scan shift through every chain | all chains | 16 of 16 chains (409 and 410 flops) on the stitched, globally placed netlist | `scripts/scan_shift.sh`, ac49dbe |
 | latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions, c567415 |
 | insertion, skew, arrival difference at crossings | 420, 80, 80 ps | not measured: no clock tree yet | |
 | static IR drop | 3% per rail | not measured | |
@@ -58,6 +60,8 @@ Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr.toml` signs the block
 | `make synth`, `make floorplan`, `make place` | the flow to a placed database under build/flow |
 | `make place-report` | placed timing at SS and FF and the layout picture |
 | `make cases` | regenerates tests/cases from the reference model |
+| `scripts/four_state.sh rtl` or `scripts/four_state.sh NETLIST` | the four-state reset simulation in Icarus |
+| `scripts/scan_shift.sh [NETLIST or ODB]` | shifts patterns through every scan chain of a placed netlist |
 | `make function` | sign-off's function checks alone |
 
 build/ is a link to a folder under /var/cache on the machine that runs the flow, so a fresh checkout starts empty.
@@ -65,7 +69,8 @@ build/ is a link to a folder under /var/cache on the machine that runs the flow,
 ## Open items
 
 Every open item stands in signoff/pending with its figure.
-The main ones are the clock trees and their balancing, hold repair, routing, the power grid's drop, the whole sign-off run in both modes at both corners, the project's clock report, the four-state simulation of the netlist and the scan shift simulation.
+The main ones are the clock trees and their balancing, hold repair, routing, the power grid's drop, the whole sign-off run in both modes at both corners, the project's clock report, and the four-state and scan shift simulations on the final netlist.
+The presetn synchroniser fails sign-off's crossings check: its one-flop early release, which holds apb_pready low in the last reset cycle, is merged with the synchroniser's first stage and feeds apb_pready.
 
 Four mutants survive sign-off's mutant check, and none of them changes a port within the specification:
 
