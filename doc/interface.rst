@@ -42,7 +42,7 @@ scan_out            out    16     clk_in    chain outputs
 
 No port accepts a transfer while the logic behind it is in reset.
 While the clk_in family is in reset the ADC word and ``record_start`` are ignored and ``tie_tvalid`` is 0.
-While the pclk domain is in reset the APB outputs hold their reset values (``apb_pready`` 1, ``apb_pslverr`` 0, ``apb_prdata`` 0).
+While the pclk domain is in reset the APB outputs hold their reset values (``apb_pready`` 0, ``apb_pslverr`` 0, ``apb_prdata`` 0), so a transfer that meets the reset waits and is decoded once the reset has ended.
 
 APB
 ===

@@ -3,7 +3,6 @@ module cdr_apb_regs #(
 ) (
   input  logic        pclk,
   input  logic        rst_p_n,
-  input  logic        rst_p_early_n,
   input  logic        clk_in,
   input  logic        rst_in_n,
   input  logic        rst_n,
@@ -202,12 +201,12 @@ module cdr_apb_regs #(
   end
 
   // apb response
-  // pready is low in the last reset cycle, so a transfer that starts while the reset releases
-  // waits and is decoded in its access phase instead of completing unseen
+  // pready is low during reset, so a transfer that meets the reset release waits and is decoded
+  // in its access phase instead of completing unseen
   always_ff @(posedge pclk) begin
     if (!rst_p_n) begin
       prdata_q     <= 32'd0;
-      pready_q     <= ~rst_p_early_n;
+      pready_q     <= 1'b0;
       pslverr_q    <= 1'b0;
       decoded_q    <= 1'b0;
       wait_q       <= 1'b0;

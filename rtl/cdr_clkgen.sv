@@ -13,8 +13,7 @@ module cdr_clkgen (
   /* verilator lint_on SYNCASYNCNET */
   output logic rst_div2_n,
   output logic rst_div4_n,
-  output logic rst_p_n,
-  output logic rst_p_early_n
+  output logic rst_p_n
 );
 
   logic [1:0] phase;
@@ -117,16 +116,6 @@ module cdr_clkgen (
     .clear_n (presetn),
     .d       (1'b1),
     .q       (rst_p_n)
-  );
-
-  // one stage ahead of rst_p_n, so the apb slave can stall a transfer that starts during the release
-  cdr_sync #(
-    .STAGES (1)
-  ) u_sync_rst_p_early (
-    .clk     (pclk_int),
-    .clear_n (presetn),
-    .d       (1'b1),
-    .q       (rst_p_early_n)
   );
 
 endmodule

@@ -37,7 +37,6 @@ module dragontail_cdr #(
   logic rst_div2_n;
   logic rst_div4_n;
   logic rst_p_n;
-  logic rst_p_early_n;
 
   // commands and status
   logic        cmd_valid;
@@ -161,8 +160,7 @@ module dragontail_cdr #(
     .rst_in_n      (rst_in_n),
     .rst_div2_n    (rst_div2_n),
     .rst_div4_n    (rst_div4_n),
-    .rst_p_n       (rst_p_n),
-    .rst_p_early_n (rst_p_early_n)
+    .rst_p_n       (rst_p_n)
   );
 
   cdr_apb_regs #(
@@ -170,7 +168,6 @@ module dragontail_cdr #(
   ) u_apb_regs (
     .pclk                (pclk_int),
     .rst_p_n             (rst_p_n),
-    .rst_p_early_n       (rst_p_early_n),
     .clk_in              (clk_in),
     .rst_in_n            (rst_in_n),
     .rst_n               (rst_n),

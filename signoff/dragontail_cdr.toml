@@ -1,14 +1,15 @@
 include = "signoff/dragontail_cdr.limits.toml"
 design = "design.json"
 
-# the layout to judge; a working run may point it at an earlier stage's database (-D layout=3_place)
+# the flow's results; a working run may judge another build or an earlier stage (-D layout=3_place)
 [vars]
+results = "build/flow/results/asap7/dragontail_cdr/base"
 layout = "6_final"
 
 [files]
-synth = "build/flow/results/asap7/dragontail_cdr/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dragontail_cdr/base/${layout}.odb"
-gds = "build/flow/results/asap7/dragontail_cdr/base/6_final.gds"
+synth = "${results}/1_2_yosys.v"
+odb = "${results}/${layout}.odb"
+gds = "${results}/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -403,7 +403,7 @@ module dragontail_cdr_tb;
       take_beat(beat);
   end
 
-  // apb outputs must hold their reset values while presetn is low
+  // apb outputs must hold their reset values while presetn is low, with pready low so a transfer waits
   bit preset_at_edge = 1'b1;
 
   always @(posedge pclk)
@@ -411,7 +411,7 @@ module dragontail_cdr_tb;
 
   always @(negedge pclk)
     if (preset_at_edge && $realtime > 10.0)
-      if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)
         fail($sformatf("apb outputs pready=%b pslverr=%b prdata=%h while presetn is low", apb_pready, apb_pslverr,
                        apb_prdata));
 
