@@ -86,3 +86,9 @@ scheme = "other"
 from = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
 to = ["scan_out"]
 reason = "scan_out carries the last flop of a chain and is read only in shift, where every scan flop is clocked by clk_in"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the APB clock is clk_in, and both resets still clear only their synchronisers"

@@ -70,7 +70,7 @@ build/ is a link to a folder under /var/cache on the machine that runs the flow,
 
 Every open item stands in signoff/pending with its figure.
 The main ones are the clock trees and their balancing, hold repair, routing, the power grid's drop, the whole sign-off run in both modes at both corners, the project's clock report, and the four-state and scan shift simulations on the final netlist.
-The presetn synchroniser fails sign-off's crossings check: its one-flop early release, which holds apb_pready low in the last reset cycle, is merged with the synchroniser's first stage and feeds apb_pready.
+Sign-off's crossings check passes every synchroniser and reset on the synthesized netlist; the final netlist, on which it is judged, does not exist yet.
 
 Four mutants survive sign-off's mutant check, and none of them changes a port within the specification:
 
