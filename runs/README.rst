@@ -14,4 +14,4 @@ r03  644d244  detailed placement  -4.0 / -6.1 ps    met               not repair
 ===  =======  ==================  ================  ================  ============  ==========  ==========  =========================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
-r02 placed the first N = 6 netlist, and r03 is the placement of the landing, made from a clean clone by the CI command.
+r02 placed the first N = 6 netlist, and r03 placed commit 644d244 from a clean clone after the CI command.

@@ -1,9 +1,9 @@
-========================================
-r03: CI run and placement of the landing
-========================================
+============================================
+r03: CI run and placement from a clean clone
+============================================
 
 The committed tree at 644d244 was cloned into an empty folder and run as CI runs it (``.ci/run`` with an empty HOME), then taken on to detailed placement with ``make place-report`` on 8 threads.
-The RTL, constraints and flow are unchanged from 644d244 to the landing, so the figures stand for it.
+After 644d244 the RTL changed in control logic only (a reset on the TIE store's drain descriptor, an if in place of a conditional enum assignment, and the APB slave's reset handling), which this run does not include.
 The layout picture is ``r03_place.png``.
 
 CI

@@ -20,14 +20,14 @@ It has been taken through detailed placement only: clock trees, routing and a wh
 | outline | 1.6:1, long side east-west | 231.9 x 145.0 um die, 227.6 x 140.7 um core | r03, 644d244 |
 | SLVT share of instances | at most 28% | 11.5% of standard cells, placed | r03, 644d244 |
 | scan chains | 16, balanced | 16 chains of 409 to 410 flops | r03, 644d244 |
-| capture rate at the peak against N | at least N (6) edges per clk_in cycle | 6.000 | bench `workload`, c567415 |
-| loop rate | at least 1.0 edges per clk_div4 cycle | 1.000 | bench `workload`, c567415 |
-| bench runs on the RTL | all pass | 8 of 8 | sign-off `bench`, c567415 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants`, c567415 |
-| coverage of lines and branches | 90% | 99.3% of lines, 98.7% of branches | sign-off `coverage`, c567415 |
+| capture rate at the peak against N | at least N (6) edges per clk_in cycle | 6.000 | bench `workload`, a48fe88 |
+| loop rate | at least 1.0 edges per clk_div4 cycle | 1.000 | bench `workload`, a48fe88 |
+| bench runs on the RTL | all pass | 8 of 8 | sign-off `bench`, a48fe88 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 17 of 20 | sign-off `mutants`, a48fe88 |
+| coverage of lines and branches | 90% | 99.3% of lines, 98.7% of branches | sign-off `coverage`, a48fe88 |
 | four-state simulation: divided clocks rise with clk_in, no control output unknown after reset | pass | pass on the RTL and on the synthesized netlist | `scripts/four_state.sh`, 4f21481 |
 | scan shift through every chain | all chains | 16 of 16 chains (409 and 410 flops) on the stitched, globally placed netlist | `scripts/scan_shift.sh`, ac49dbe |
-| latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions, c567415 |
+| latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions, a48fe88 |
 | insertion, skew, arrival difference at crossings | 420, 80, 80 ps | not measured: no clock tree yet | |
 | static IR drop | 3% per rail | not measured | |
 | setup and hold, both modes, both corners, routed | no violation | not run | |
