@@ -76,6 +76,57 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc &: $(FLOW_STAMPS)/detail.sha
 	$(call flow_time,repair and detailed placement) $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# clock tree and routing
+# These stages read their own config on top of the common one, so their settings leave the stamps of
+# synthesis, floorplan and placement alone.
+LAYOUT_CONFIG = $(PROJECT_DIR)/flow/config_layout.mk
+ORFS_LAYOUT = $(ORFS) DESIGN_CONFIG=$(LAYOUT_CONFIG)
+LAYOUT_SETTINGS = cat $(FLOW_CONFIG) $(LAYOUT_CONFIG); echo '$(FLOW_DONT_USE)'
+
+$(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
+	$(PROJECT_DIR)/constraints/flow.sdc $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl,\
+	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc,\
+	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,\
+	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb))
+
+.PHONY: cts grt route cts-report grt-report route-report
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_STAMPS)/cts.sha
+	$(call flow_time,clock tree and repair) $(ORFS_LAYOUT) do-4_1_cts do-4_cts
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc &: $(FLOW_STAMPS)/grt.sha
+	$(call flow_time,global route and repair) $(ORFS_LAYOUT) do-5_1_grt
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/route.sha
+	$(call flow_time,detailed route and fill) $(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# stage reports
+# Timing is that of sign-off's func mode, in one session for each corner.
+layout_report_run = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/report_layout.tcl RUN_LOG_NAME_STEM=$(1)_report_$(3) \
+	LAYOUT_ODB=$(FLOW_RESULTS)/$(2).odb PARASITICS=$(4) REPORT_CORNER=$(3) \
+	MODE_SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT_FILE=$(FLOW_REPORTS)/$(1)_$(3).txt \
+	PATHS_FILE=$(FLOW_REPORTS)/$(1)_$(3)_paths.txt > /dev/null
+
+define layout_report
+$(1)-report: $(FLOW_RESULTS)/$(2).odb
+	rm -f $(FLOW_REPORTS)/$(1)_slow.txt $(FLOW_REPORTS)/$(1)_fast.txt
+	$(call layout_report_run,$(1),$(2),slow,$(3))
+	$(call layout_report_run,$(1),$(2),fast,$(3))
+	cat $(FLOW_REPORTS)/$(1)_slow.txt $(FLOW_REPORTS)/$(1)_fast.txt
+endef
+
+$(eval $(call layout_report,cts,4_cts,placement))
+$(eval $(call layout_report,grt,5_1_grt,global_route))
+$(eval $(call layout_report,route,5_route,extraction))
+
 # placed timing and picture
 # Timing is that of sign-off's func mode, at SS for setup and at FF for hold, with ideal clocks.
 place-report: $(FLOW_RESULTS)/3_place.odb
