@@ -7,7 +7,7 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 ![placed layout](runs/r03_place.png)
 
 The design is **not signed off**.
-It has been taken through detailed placement only: clock trees, routing and a whole sign-off run are still to come.
+It has been taken through detailed placement, with a trial of the tool's own clock trees and global route (r04): the project's clock trunk and balancing, hold repair, detailed routing and a whole sign-off run are still to come.
 
 ## Targets and measured results
 
@@ -28,7 +28,7 @@ It has been taken through detailed placement only: clock trees, routing and a wh
 | four-state simulation: divided clocks rise with clk_in, no control output unknown after reset | pass | pass on the RTL and on the synthesized netlist | `scripts/four_state.sh`, 4f21481 |
 | scan shift through every chain | all chains | 16 of 16 chains (409 and 410 flops) on the stitched, globally placed netlist | `scripts/scan_shift.sh`, ac49dbe |
 | latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions, a48fe88 |
-| insertion, skew, arrival difference at crossings | 420, 80, 80 ps | not measured: no clock tree yet | |
+| insertion, skew, arrival difference at crossings | 420, 80, 80 ps | trial tree only: insertion 430 / 508 / 470 ps (clk_in, clk_div2, clk_div4 at SS), skew up to 168 ps, crossings not measured | r04, 4f21481 |
 | static IR drop | 3% per rail | not measured | |
 | setup and hold, both modes, both corners, routed | no violation | not run | |
 
