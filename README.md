@@ -4,7 +4,7 @@ dragontail-cdr is the clock-recovery and time-interval-error (TIE) engine of one
 It takes sixteen 8-bit ADC samples per clk_in cycle, times every hysteresis-qualified edge to 1/64 sample, stores records of up to 4,096 edges in two ping-pong halves, runs a second-order golden PLL over each record on clk_div4 and streams one 16-bit TIE per edge over AXI4-Stream.
 It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram macros, built with OpenROAD-flow-scripts.
 
-![placed layout](runs/r03_place.png)
+![placed layout](runs/r05_place.png)
 
 The design is **not signed off**.
 It has been taken through detailed placement, with a trial of the tool's own clock trees and global route (r04): the project's clock trunk and balancing, hold repair, detailed routing and a whole sign-off run are still to come.
@@ -13,13 +13,13 @@ It has been taken through detailed placement, with a trial of the tool's own clo
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clk_in setup at SS, placed, ideal clocks | WNS no worse than about -45 ps | -4.0 ps (TNS -6.1 ps, 3 endpoints) | r03, 644d244 |
-| clk_div2 / clk_div4 / pclk setup at SS, placed | no worse than about 5% of the period | +621.1 / +1.0 / +2,139.1 ps | r03, 644d244 |
-| placed instances (standard cells, no taps) | about 48,000 | 47,243 (52,394 with taps and macros) | r03, 644d244 |
-| utilization of the core that macros and halos leave free | 53% | 52.9% synthesized, 52.7% placed | r03, 644d244 |
-| outline | 1.6:1, long side east-west | 231.9 x 145.0 um die, 227.6 x 140.7 um core | r03, 644d244 |
-| SLVT share of instances | at most 28% | 11.5% of standard cells, placed | r03, 644d244 |
-| scan chains | 16, balanced | 16 chains of 409 to 410 flops | r03, 644d244 |
+| clk_in setup at SS, placed, ideal clocks | WNS no worse than about -45 ps | -4.4 ps (TNS -4.8 ps, 2 endpoints) | r05, 148829e |
+| clk_div2 / clk_div4 / pclk setup at SS, placed | no worse than about 5% of the period | +634.7 / -16.2 / +2,151.0 ps | r05, 148829e |
+| placed instances (standard cells, no taps) | about 48,000 | 47,105 before the tree (52,256 with taps and macros) | r05, 148829e |
+| utilization of the core that macros and halos leave free | 53% | 52.9% synthesized, 52.7% placed | r05, 148829e |
+| outline | 1.6:1, long side east-west | 231.9 x 145.0 um die, 227.6 x 140.7 um core | r05, 148829e |
+| SLVT share of instances | at most 28% | 11.5% of standard cells, placed | r05, 148829e |
+| scan chains | 16, balanced | 16 chains of 409 to 410 flops | r05, 148829e |
 | capture rate at the peak against N | at least N (6) edges per clk_in cycle | 6.000 | bench `workload`, a48fe88 |
 | loop rate | at least 1.0 edges per clk_div4 cycle | 1.000 | bench `workload`, a48fe88 |
 | bench runs on the RTL | all pass | 8 of 8 | sign-off `bench`, a48fe88 |
