@@ -22,4 +22,8 @@ early: build/flow/results/asap7/dragontail_cdr/base/3_place.odb
 ci:
 	bash scripts/ci.sh
 
+# the whole flow to GDS, then sign-off and the project's own checks on the final layout
+signoff: final
+	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
+
 include flow/flow.mk

@@ -22,15 +22,10 @@ set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # apb clock mux
-# test_mode and scan_en stay free so that shift paths get hold repair. clk_in is stopped at the input of
-# the APB clock mux, because the flow would otherwise time the APB registers at the clk_in period, and
-# two clocks on the mux output stop the tree builder.
-set clk_in_net [get_full_name [get_nets clk_in]]
-foreach pin [get_pins -filter "direction == input" u_clkgen?u_pclk_mux?u_cell/*] {
-    if {[get_full_name [get_nets -of_objects $pin]] eq $clk_in_net} {
-        set_disable_timing $pin
-    }
-}
+# test_mode and scan_en stay free so that shift paths get hold repair. The mux's clk_in input (B1) is
+# disabled, because the flow would otherwise time the APB registers at the clk_in period, and two clocks
+# on the mux output stop the tree builder.
+set_disable_timing [get_pins u_clkgen?u_pclk_mux?u_cell/B1]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -67,6 +62,9 @@ set_input_delay {*}$clk_in_ports -max 355.6 $test_inputs
 set_input_delay {*}$clk_in_ports -min 0 $test_inputs
 set_output_delay {*}$clk_in_ports -max 355.6 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_in_ports -min 0 [get_ports {scan_out[*]}]
+# scan_en and test_mode are held in func and change only at the 10 ns shift clock, so here their setup is
+# bounded by eleven clk_in periods (9,778 ps) while hold stays at the launch edge
+set_max_delay 9778 -from [get_ports {scan_en test_mode}]
 
 # apb
 set pclk_ports [at_mean_arrival pclk]

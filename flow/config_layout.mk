@@ -3,7 +3,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT buffers for the trunk, the trees and the root pads keep insertion near 420 ps at SS.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 # Repair waits for the post-tree script, which first reads the constraints again against the tree.
@@ -11,3 +12,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The stock metrics run report_checks -from every input, which does not end where an input selects the
 # clock ahead of a reference pin (test_mode), so the stages are reported by report_layout.tcl instead.
 export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl

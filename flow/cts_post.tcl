@@ -49,12 +49,85 @@ dict for {name root_name} $::macro_clock_nets {
 
 # constraints against the built tree
 # The port delays refer to the mean clock arrival at the port registers once ::clock_tree_built is set.
-# The SDC finds the APB clock mux's clk_in input by its net, which is a tree net by now, so that input
-# stays disabled only through the pin that the placed database's SDC names.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# root balancing
+# The three trees of the clk_in family are built apart, so the earlier ones are padded at their roots
+# with the tree's own buffer until the mean arrivals at the registers agree within half a pad. The
+# means are taken at the slow corner, whose arrivals the session reports as the latest.
+# all_registers -clock also returns the registers of clocks generated from the one named, so each
+# register clock pin is sorted by the clocks that reach it
+proc mean_clock_arrivals {} {
+    set sums [dict create clk_in 0.0 clk_div2 0.0 clk_div4 0.0]
+    set counts [dict create clk_in 0 clk_div2 0 clk_div4 0]
+    foreach pin [all_registers -clock_pins] {
+        set clocks {}
+        foreach clock_object [get_property $pin clocks] {
+            lappend clocks [get_full_name $clock_object]
+        }
+        set clock ""
+        foreach name {clk_div4 clk_div2 clk_in} {
+            if {[lsearch -exact $clocks $name] >= 0} {
+                set clock $name
+                break
+            }
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$clock eq "" || ![string is double -strict $arrival]} {
+            continue
+        }
+        dict set sums $clock [expr {[dict get $sums $clock] + $arrival}]
+        dict incr counts $clock
+    }
+    set means {}
+    dict for {clock count} $counts {
+        if {$count == 0} {
+            utl::error FLW 932 "cts_post: no clocked register pin of $clock"
+        }
+        dict set means $clock [expr {[dict get $sums $clock] / $count}]
+    }
+    return $means
+}
+
+proc pad_clock_root {net_name index} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] ${net_name}_pad_$index]
+    set pad_net [odb::dbNet_create $block ${net_name}_pad_$index]
+    $pad_net setSigType CLOCK
+    $driver disconnect
+    $driver connect $pad_net
+    [$pad findITerm A] connect $pad_net
+    [$pad findITerm Y] connect $net
+    lassign [$driver getAvgXY] found x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+}
+
+set root_of [dict create clk_in [lindex $::clock_root_nets 0] clk_div2 [lindex $::clock_root_nets 1] \
+    clk_div4 [lindex $::clock_root_nets 2]]
+set pad_step 15.0
+for {set round 0} {$round < 12} {incr round} {
+    set means [mean_clock_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    utl::info FLW 933 "cts_post: balancing round $round, mean arrivals (ps) [dict map {clock mean} $means {format %.1f $mean}]"
+    set padded 0
+    dict for {clock mean} $means {
+        if {$latest - $mean > $pad_step / 2} {
+            pad_clock_root [dict get $root_of $clock] $round
+            incr padded
+        }
+    }
+    if {!$padded} {
+        break
+    }
+    global_connect
+    estimate_parasitics -placement
+}
 
 # setup and hold at both corners
 repair_timing_helper

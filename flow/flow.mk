@@ -90,8 +90,10 @@ $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb))
+$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+	$(PROJECT_DIR)/flow/final_pre.tcl,$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_route.odb))
 
-.PHONY: cts grt route cts-report grt-report route-report
+.PHONY: cts grt route final cts-report grt-report route-report
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -107,6 +109,12 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/route.sha
 	$(call flow_time,detailed route and fill) $(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist and GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/final.sha
+	$(call flow_time,final report and GDS) $(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # stage reports
 # Timing is that of sign-off's func mode, in one session for each corner.
@@ -126,6 +134,27 @@ endef
 $(eval $(call layout_report,cts,4_cts,placement))
 $(eval $(call layout_report,grt,5_1_grt,global_route))
 $(eval $(call layout_report,route,5_route,extraction))
+
+# clock tree targets
+# The report reads no exit status, so a corner whose report is missing or short of its five verdict
+# lines fails as well.
+CLOCK_DB ?= $(FLOW_RESULTS)/6_final.odb
+clock_report_run = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(1) \
+	CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(1) CLOCK_REPORT=$(FLOW_REPORTS)/clock_report_$(1).txt \
+	CLOCK_PAIRS=$(FLOW_REPORTS)/clock_report_$(1)_pairs.tsv > /dev/null
+
+.PHONY: clock-report
+clock-report:
+	rm -f $(FLOW_REPORTS)/clock_report_slow.txt $(FLOW_REPORTS)/clock_report_fast.txt
+	-$(call clock_report_run,slow)
+	-$(call clock_report_run,fast)
+	@status=0; for corner in slow fast; do \
+		report=$(FLOW_REPORTS)/clock_report_$$corner.txt; \
+		if [ "$$(grep -cE '^(PASS|FAIL) ' $$report 2>/dev/null)" != 5 ]; then \
+			echo "$$corner: FAIL report: $$report is missing or incomplete"; status=1; continue; fi; \
+		grep -E '^(PASS|FAIL) ' $$report | sed "s/^/$$corner: /"; \
+		if grep -q '^FAIL ' $$report; then status=1; fi; \
+	done; exit $$status
 
 # placed timing and picture
 # Timing is that of sign-off's func mode, at SS for setup and at FF for hold, with ideal clocks.
@@ -150,6 +179,14 @@ check-floorplan: flow-settings
 	$(ORFS_PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --odb $(CHECK_DB) \
 		--settings $(FLOW_REPORTS)/settings.txt --outline $(FLOW_REPORTS)/floorplan.json \
 		--rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
+
+# SLVT share, outline, utilization and instance count of the final layout, or of FINAL_DB
+FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: check-final
+check-final:
+	$(ORFS_PYTHON) $(PROJECT_DIR)/scripts/check_final.py --odb $(FINAL_DB) \
+		--outline $(FLOW_REPORTS)/floorplan.json --limits $(PROJECT_DIR)/signoff/dragontail_cdr.limits.toml
 
 # Every check above must fail on its bad input under tests/cases/flow.
 check-cases: flow-settings

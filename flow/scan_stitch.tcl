@@ -1,6 +1,8 @@
 # scan chains, ordered by global placement
-# Each chain runs south along the west half of its strip of the die and back north along the east half,
-# so that both ends lie near the scan pins on the north edge. SDFH has only QN, so every chain inverts.
+# Every chain holds the flops of one clock domain, because a scan hop between domains is a clock crossing
+# in functional timing, where hold repair sees only the difference of the trees, or nothing at all for
+# pclk. Each chain runs south along the west half of its strip and back north along the east half, so that
+# both ends lie near the scan pins on the north edge. SDFH has only QN, so every chain inverts.
 global block
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -147,62 +149,153 @@ foreach path $sync_paths {
     }
 }
 
+# clock domains
+# The divider gates and the APB clock mux are the only clock sources besides the clk_in port.
+proc clock_domain {flop} {
+    set sources {
+        u_clkgen.u_gate_div2.u_cell/GCLK clk_div2
+        u_clkgen.u_gate_div4.u_cell/GCLK clk_div4
+        u_clkgen.u_pclk_mux.u_cell/Y pclk
+    }
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk_in"} {
+                return clk_in
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        set pin "[string map {/ .} [plain_name [$inst getName]]]/[[$driver getMTerm] getName]"
+        if {[dict exists $sources $pin]} {
+            return [dict get $sources $pin]
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    utl::error FLW 914 "scan_stitch: [$flop getName] is clocked from none of clk_in, the divider gates and the APB clock mux"
+}
+
+set domains {clk_in clk_div2 clk_div4 pclk}
+set flop_domain {}
+foreach flop $scan_flops {
+    dict set flop_domain $flop [clock_domain $flop]
+}
+foreach group $groups {
+    foreach flop $group {
+        if {[dict get $flop_domain $flop] ne [dict get $flop_domain [lindex $group 0]]} {
+            utl::error FLW 915 "scan_stitch: synchroniser stages [[lindex $group 0] getName] and [$flop getName] are on different clocks"
+        }
+    }
+}
+
 # chain elements: single flops and whole synchronisers, at their first flop's place
 set elements {}
+set flop_counts {}
+foreach domain $domains {
+    dict set elements $domain {}
+    dict set flop_counts $domain 0
+}
 foreach flop $scan_flops {
+    dict incr flop_counts [dict get $flop_domain $flop]
     if {![dict exists $grouped $flop]} {
-        lappend elements [list {*}[$flop getLocation] [list $flop]]
+        dict lappend elements [dict get $flop_domain $flop] [list {*}[$flop getLocation] [list $flop]]
     }
 }
 foreach group $groups {
-    lappend elements [list {*}[[lindex $group 0] getLocation] $group]
+    dict lappend elements [dict get $flop_domain [lindex $group 0]] [list {*}[[lindex $group 0] getLocation] $group]
 }
-set elements [lsort -integer -index 0 $elements]
 set flop_count [llength $scan_flops]
 
-# strips of equal flop count, west to east
+# chains per domain
+# Every domain with flops gets a chain, and each further chain goes to the domain with the most flops
+# per chain (Adams's method), which gives the shortest longest chain that the split allows.
+set allotted {}
+foreach domain $domains {
+    if {[dict get $flop_counts $domain]} {
+        dict set allotted $domain 1
+    }
+}
+if {[dict size $allotted] > $chain_count} {
+    utl::error FLW 916 "scan_stitch: [dict size $allotted] clock domains for $chain_count chains"
+}
+for {set chain [dict size $allotted]} {$chain < $chain_count} {incr chain} {
+    set best ""
+    dict for {domain count} $allotted {
+        if {$best eq "" || [dict get $flop_counts $domain] * [dict get $allotted $best] >
+                [dict get $flop_counts $best] * $count} {
+            set best $domain
+        }
+    }
+    dict incr allotted $best
+}
+
+# strips of equal flop count within each domain, west to east
 set chains {}
+dict for {domain domain_chains} $allotted {
+    set domain_flops [dict get $flop_counts $domain]
+    set pool [lsort -integer -index 0 [dict get $elements $domain]]
+    for {set chain 0} {$chain < $domain_chains} {incr chain} {
+        set room [expr {($domain_flops * ($chain + 1)) / $domain_chains - ($domain_flops * $chain) / $domain_chains}]
+        set strip {}
+        while {$room > 0 && [llength $pool]} {
+            set index 0
+            while {$index < [llength $pool] && [llength [lindex $pool $index 2]] > $room} {
+                incr index
+            }
+            if {$index == [llength $pool]} {
+                break
+            }
+            set element [lindex $pool $index]
+            set pool [lreplace $pool $index $index]
+            lappend strip $element
+            incr room -[llength [lindex $element 2]]
+        }
+        set middle [lindex [lsort -integer -index 0 $strip] [expr {[llength $strip] / 2}] 0]
+        set west {}
+        set east {}
+        foreach element $strip {
+            if {[lindex $element 0] < $middle} {
+                lappend west $element
+            } else {
+                lappend east $element
+            }
+        }
+        set order [concat [lsort -integer -decreasing -index 1 $west] [lsort -integer -index 1 $east]]
+        set flops {}
+        foreach element $order {
+            lappend flops {*}[lindex $element 2]
+        }
+        lappend chains [list $middle $domain $flops]
+    }
+    if {[llength $pool]} {
+        utl::error FLW 912 "scan_stitch: [llength $pool] $domain elements left over after $domain_chains chains"
+    }
+}
+
+# Strips of different domains overlap, so the chains take the scan ports in order of their middles.
+set ports {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set room [expr {($flop_count * ($chain + 1)) / $chain_count - ($flop_count * $chain) / $chain_count}]
-    set strip {}
-    while {$room > 0 && [llength $elements]} {
-        set index 0
-        while {$index < [llength $elements] && [llength [lindex $elements $index 2]] > $room} {
-            incr index
-        }
-        if {$index == [llength $elements]} {
-            break
-        }
-        set element [lindex $elements $index]
-        set elements [lreplace $elements $index $index]
-        lappend strip $element
-        incr room -[llength [lindex $element 2]]
-    }
-    set middle [lindex [lsort -integer -index 0 $strip] [expr {[llength $strip] / 2}] 0]
-    set west {}
-    set east {}
-    foreach element $strip {
-        if {[lindex $element 0] < $middle} {
-            lappend west $element
-        } else {
-            lappend east $element
-        }
-    }
-    set order [concat [lsort -integer -decreasing -index 1 $west] [lsort -integer -index 1 $east]]
-    set flops {}
-    foreach element $order {
-        lappend flops {*}[lindex $element 2]
-    }
-    lappend chains $flops
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    lappend ports [list $chain [expr {[$box xMin] + [$box xMax]}]]
 }
-if {[llength $elements]} {
-    utl::error FLW 912 "scan_stitch: [llength $elements] flops left over after $chain_count chains"
+set ports [lsort -integer -index 1 $ports]
+set chains [lsort -integer -index 0 $chains]
+set ordered {}
+foreach port $ports element $chains {
+    lappend ordered [list [lindex $port 0] {*}[lrange $element 1 2]]
 }
+set chains [lsort -integer -index 0 $ordered]
 
 # stitching
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set flops [lindex $chains $chain]
+foreach entry $chains {
+    lassign $entry chain domain flops
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set port_net [$scan_in getNet]
@@ -249,11 +342,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         place_at_port $buffer $scan_out
     }
 
-    puts $report "chain $chain length [llength $flops] from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+    puts $report "chain $chain length [llength $flops] from [[lindex $flops 0] getName] to [[lindex $flops end] getName] clock $domain"
 }
+
+set lengths {}
+dict for {domain domain_chains} $allotted {
+    set domain_lengths [lsort -integer [lmap entry $chains {
+        if {[lindex $entry 1] ne $domain} continue
+        llength [lindex $entry 2]
+    }]]
+    lappend lengths {*}$domain_lengths
+    puts $report "clock $domain flops [dict get $flop_counts $domain] chains $domain_chains lengths [lindex $domain_lengths 0] to [lindex $domain_lengths end]"
+}
+set lengths [lsort -integer $lengths]
+puts $report "shortest chain [lindex $lengths 0] longest chain [lindex $lengths end]"
 close $report
 
 # Global placement adds repair buffers, and the chains add port buffers, all still without supplies.
 global_connect
 
-utl::info FLW 913 "scan_stitch: $flop_count flops in $chain_count chains, [llength $groups] synchronisers kept whole"
+utl::info FLW 913 "scan_stitch: $flop_count flops in $chain_count chains of [lindex $lengths 0] to [lindex $lengths end], [llength $groups] synchronisers kept whole"
+utl::info FLW 917 "scan_stitch: chains per clock $allotted"

@@ -42,16 +42,25 @@ module cdr_compact #(
 
   assign keep = {edge_keep, carried_keep};
 
-  // one restoring division step, returns {quotient bit, remainder}
-  function automatic logic [8:0] divide_step(input logic [7:0] remainder, input logic [7:0] den);
-    logic [8:0] twice;
-    logic [7:0] difference;
-    twice = {remainder, 1'b0};
-    difference = twice[7:0] - den;
-    if (twice < {1'b0, den}) begin
-      return {1'b0, twice[7:0]};
+  // two restoring division steps at once, returns {quotient bits, remainder}
+  // 4 r less 0, 1, 2 and 3 den side by side, whose signs give the quotient bits
+  // this matches two single steps only for remainder <= den, which every kept crossing meets
+  function automatic logic [9:0] divide_twice(input logic [7:0] remainder, input logic [7:0] den);
+    logic [10:0]        four;
+    logic signed [10:0] less_one;
+    logic signed [10:0] less_two;
+    logic signed [10:0] less_three;
+    logic [9:0]         step;
+    four = {1'b0, remainder, 2'b00};
+    less_one = four - {3'b000, den};
+    less_two = four - {2'b00, den, 1'b0};
+    less_three = four - {2'b00, den, 1'b0} - {3'b000, den};
+    if (less_two >= 11'sd0) begin
+      step = (less_three >= 11'sd0) ? {2'd3, less_three[7:0]} : {2'd2, less_two[7:0]};
+    end else begin
+      step = (less_one >= 11'sd0) ? {2'd1, less_one[7:0]} : {2'd0, four[7:0]};
     end
-    return {1'b1, difference};
+    return step;
   endfunction
 
   // rank of each kept slot: kept slots of the earlier groups plus those before it in its group
@@ -108,17 +117,15 @@ module cdr_compact #(
   logic [8*SLOTS-1:0] remainder2;
   logic [8*SLOTS-1:0] num_slot;
   logic [8*SLOTS-1:0] den_slot;
-  logic [8:0]         step2;
+  logic [9:0]         step2;
 
   always_comb begin
     num_slot = {edge_num, carried_num};
     den_slot = {edge_den, carried_den};
     for (int s = 0; s < SLOTS; s++) begin
       full2[s] = num_slot[8*s +: 8] == den_slot[8*s +: 8];
-      step2 = divide_step(num_slot[8*s +: 8], den_slot[8*s +: 8]);
-      quotient2[2*s+1] = step2[8];
-      step2 = divide_step(step2[7:0], den_slot[8*s +: 8]);
-      quotient2[2*s] = step2[8];
+      step2 = divide_twice(num_slot[8*s +: 8], den_slot[8*s +: 8]);
+      quotient2[2*s +: 2] = step2[9:8];
       remainder2[8*s +: 8] = step2[7:0];
     end
   end

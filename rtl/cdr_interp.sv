@@ -24,54 +24,64 @@ module cdr_interp #(
 
   localparam int N = CROSSINGS_PER_WORD;
 
-  // one restoring division step, returns {quotient bit, remainder}
-  function automatic logic [8:0] divide_step(input logic [7:0] remainder, input logic [7:0] den);
-    logic [8:0] twice;
-    logic [7:0] difference;
-    twice = {remainder, 1'b0};
-    difference = twice[7:0] - den;
-    if (twice < {1'b0, den}) begin
-      return {1'b0, twice[7:0]};
+  // two restoring division steps at once, returns {quotient bits, remainder}
+  // 4 r less 0, 1, 2 and 3 den side by side, whose signs give the quotient bits
+  // this matches two single steps only for remainder <= den, which every kept crossing meets
+  function automatic logic [9:0] divide_twice(input logic [7:0] remainder, input logic [7:0] den);
+    logic [10:0]        four;
+    logic signed [10:0] less_one;
+    logic signed [10:0] less_two;
+    logic signed [10:0] less_three;
+    logic [9:0]         step;
+    four = {1'b0, remainder, 2'b00};
+    less_one = four - {3'b000, den};
+    less_two = four - {2'b00, den, 1'b0};
+    less_three = four - {2'b00, den, 1'b0} - {3'b000, den};
+    if (less_two >= 11'sd0) begin
+      step = (less_three >= 11'sd0) ? {2'd3, less_three[7:0]} : {2'd2, less_two[7:0]};
+    end else begin
+      step = (less_one >= 11'sd0) ? {2'd1, less_one[7:0]} : {2'd0, four[7:0]};
     end
-    return {1'b1, difference};
+    return step;
   endfunction
 
   // quotient bits 3 and 2; bits 5 and 4 arrive from compaction, and full marks q = 64
   logic [4*N-1:0] quotient5;
   logic [8*N-1:0] remainder5;
-  logic [8:0]     step5;
+  logic [9:0]     step5;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      quotient5[4*e+2 +: 2] = pick_quotient[2*e +: 2];
-      step5 = divide_step(pick_remainder[8*e +: 8], pick_den[8*e +: 8]);
-      quotient5[4*e+1] = step5[8];
-      step5 = divide_step(step5[7:0], pick_den[8*e +: 8]);
-      quotient5[4*e] = step5[8];
+      step5 = divide_twice(pick_remainder[8*e +: 8], pick_den[8*e +: 8]);
+      quotient5[4*e +: 4] = {pick_quotient[2*e +: 2], step5[9:8]};
       remainder5[8*e +: 8] = step5[7:0];
     end
   end
 
   // stage 5
-  logic [N-1:0]   full;
-  logic [4*N-1:0] quotient_high;
-  logic [8*N-1:0] remainder;
-  logic [8*N-1:0] den;
-  logic [N-1:0]   rising;
-  logic [4*N-1:0] index;
-  logic [14:0]    first_word;
-  logic [14:0]    first_word_less;
-  logic [14:0]    word;
-  logic [14:0]    word_less;
-  logic           dropped;
-  logic           valid;
-  logic           in_record;
+  logic [N-1:0]    full;
+  logic [4*N-1:0]  quotient_high;
+  logic [8*N-1:0]  remainder;
+  logic [8*N-1:0]  den;
+  logic [10*N-1:0] den_triple;
+  logic [N-1:0]    rising;
+  logic [4*N-1:0]  index;
+  logic [14:0]     first_word;
+  logic [14:0]     first_word_less;
+  logic [14:0]     word;
+  logic [14:0]     word_less;
+  logic            dropped;
+  logic            valid;
+  logic            in_record;
 
   always_ff @(posedge clk_in) begin
     full <= pick_full;
     quotient_high <= quotient5;
     remainder <= remainder5;
     den <= pick_den;
+    for (int e = 0; e < N; e++) begin
+      den_triple[10*e +: 10] <= {1'b0, pick_den[8*e +: 8], 1'b0} + {2'b00, pick_den[8*e +: 8]};
+    end
     rising <= pick_rising;
     index <= pick_index;
     first_word <= pick_first_word;
@@ -93,8 +103,10 @@ module cdr_interp #(
   end
 
   // last quotient bits and the entry, T = 1024 w + 64 i - q with the borrow taken from w and i
+  // two division steps at once: with a = 2 r, the second step compares 2 a with 3 den after a subtraction and
+  // with den otherwise, so with 3 den registered the three compares run side by side from registers
   logic [32*N-1:0] entry6;
-  logic [8:0]      step6;
+  logic [8:0]      twice;
   logic [5:0]      quotient_low;
   logic [5:0]      fraction;
   logic            borrow;
@@ -105,11 +117,14 @@ module cdr_interp #(
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
+      twice = {remainder[8*e +: 8], 1'b0};
       quotient_low[5:2] = quotient_high[4*e +: 4];
-      step6 = divide_step(remainder[8*e +: 8], den[8*e +: 8]);
-      quotient_low[1] = step6[8];
-      step6 = divide_step(step6[7:0], den[8*e +: 8]);
-      quotient_low[0] = step6[8];
+      quotient_low[1] = twice >= {1'b0, den[8*e +: 8]};
+      if (quotient_low[1]) begin
+        quotient_low[0] = {twice, 1'b0} >= den_triple[10*e +: 10];
+      end else begin
+        quotient_low[0] = {twice, 1'b0} >= {2'b00, den[8*e +: 8]};
+      end
       if (full[e]) begin
         quotient_low = 6'd0;
       end

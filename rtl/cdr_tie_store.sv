@@ -77,8 +77,11 @@ module cdr_tie_store (
   // so the row the stream still wants is read again when the check two cycles later shows the miss
   logic [8:0] row_total;
   logic [8:0] next_issue;
-  logic [8:0] issue_base;
-  logic       issue;
+  logic       issue_open;
+  logic       repeat_fits;
+  logic       next_fits;
+  logic [8:0] repeat_after;
+  logic [8:0] next_after;
   logic       read_valid;
   logic [7:0] read_index;
   logic       pending_valid;
@@ -91,36 +94,55 @@ module cdr_tie_store (
 
   assign row_total = 9'((drain_count + 13'd15) >> 4);
   assign stream_done = done_toggle != done_seen;
-  assign missed = check_valid && ({1'b0, check_tag} == want_word);
-  assign issue_base = missed ? {1'b0, check_tag} : next_issue;
+  assign issue_open = drain_active && !stream_done;
+  assign repeat_fits = {1'b0, check_tag} < row_total;
+  assign next_fits = next_issue < row_total;
 
-  assign issue = drain_active && !stream_done && (issue_base < row_total);
+  // both outcomes of the check are prepared, so the wanted row from clk_in only compares and selects
+  assign missed = check_valid && ({1'b0, check_tag} == want_word);
+
+  always_comb begin
+    repeat_after = {1'b0, check_tag};
+    next_after = next_issue;
+    if (!rst_div4_n || record_done) begin
+      repeat_after = '0;
+      next_after = '0;
+    end else begin
+      if (issue_open && repeat_fits) begin
+        repeat_after = {1'b0, check_tag} + 9'd1;
+      end
+      if (issue_open && next_fits) begin
+        next_after = next_issue + 9'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
       stat_stream_busy <= 1'b0;
       drain_active <= 1'b0;
       done_seen <= 1'b0;
-      read_valid <= 1'b0;
-      next_issue <= '0;
     end else if (record_done) begin
       stat_stream_busy <= 1'b1;
       drain_active <= 1'b1;
-      read_valid <= 1'b0;
-      next_issue <= '0;
-    end else begin
-      if (stream_done) begin
-        stat_stream_busy <= 1'b0;
-        drain_active <= 1'b0;
-        done_seen <= done_toggle;
-      end
-      read_valid <= issue;
-      next_issue <= issue ? issue_base + 9'd1 : issue_base;
+    end else if (stream_done) begin
+      stat_stream_busy <= 1'b0;
+      drain_active <= 1'b0;
+      done_seen <= done_toggle;
     end
   end
 
   always_ff @(posedge clk_div4) begin
-    read_index <= issue_base[7:0];
+    next_issue <= missed ? repeat_after : next_after;
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (!rst_div4_n || record_done) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_open && (missed ? repeat_fits : next_fits);
+    end
+    read_index <= missed ? check_tag : next_issue[7:0];
   end
 
   always_ff @(posedge clk_div4) begin

@@ -21,6 +21,10 @@ place_check() {
     eval "$ORFS_RUN RUN_SCRIPT=$scripts/check_place.tcl RUN_LOG_NAME_STEM=check_case CHECK_ODB=$1 CHECK_SDC=$2" 2>&1
 }
 
+final_check() {
+    openroad -python -no_splash -exit "$scripts/check_final.py" "$@" 2>&1
+}
+
 expect() {
     local name=$1 item=$2 output=$3
     if grep -q "^FAIL $item:" <<<"$output"; then
@@ -38,7 +42,8 @@ mutate() {
 }
 
 # floorplan and scan targets
-for pair in macro_rotated:macros pin_side:pins cell_in_halo:keepouts chain_broken:chains; do
+for pair in macro_rotated:macros pin_side:pins cell_in_halo:keepouts chain_broken:chains chain_clock_mixed:chains \
+        chain_uneven:chains; do
     name=${pair%%:*}
     mutate "$name"
     expect "$name" "${pair##*:}" "$(floorplan_check --odb "$build/$name.odb" --settings "$settings" \
@@ -51,6 +56,16 @@ expect settings_top_layer layers "$(floorplan_check --odb "$odb" --settings "$ca
 expect missing_rtlil input "$(floorplan_check --odb "$odb" --settings "$settings" --outline "$outline" \
     --rtlil "$build/no_such.rtlil")"
 
+# final layout targets
+limits=$project/signoff/dragontail_cdr.limits.toml
+rm -f "$build/slvt_swap.odb"
+mutate slvt_swap
+expect slvt_swap slvt "$(final_check --odb "$build/slvt_swap.odb" --outline "$outline" --limits "$limits")"
+expect outline_larger utilization "$(final_check --odb "$odb" --outline "$cases/outline_larger.json" \
+    --limits "$limits")"
+expect limits_few_cells utilization "$(final_check --odb "$odb" --outline "$outline" \
+    --limits "$cases/limits_few_cells.toml")"
+
 # constraints, macros and supplies
 mutate macro_overlap
 expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/flow.sdc")"
@@ -58,6 +73,18 @@ mutate supply_open
 expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/flow.sdc")"
 expect unmatched_constraint sdc "$(place_check "$odb" "$cases/unmatched_constraint.sdc")"
 expect unconstrained_outputs unconstrained "$(place_check "$odb" "$cases/unconstrained_outputs.sdc")"
+
+# clock tree
+# The case needs a built tree, by default the clock tree stage's database next to the placed one. A
+# verdict that was never computed does not count as the expected failure.
+clock_db=${CLOCK_DB:-$(dirname "$odb")/4_cts.odb}
+rm -f "$build/clock_skewed.odb" "$build/clock_skewed.txt"
+openroad -python -no_splash -exit "$cases/clock_skewed.py" "$clock_db" "$build/clock_skewed.odb" \
+    > "$build/clock_skewed.log" 2>&1
+eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_case CLOCK_CORNER=slow \
+    CLOCK_DB=$build/clock_skewed.odb CLOCK_REPORT=$build/clock_skewed.txt CLOCK_PAIRS=$build/clock_skewed.tsv" \
+    > /dev/null 2>&1
+expect clock_skewed skew "$(grep -v 'not computed' "$build/clock_skewed.txt" 2>&1)"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

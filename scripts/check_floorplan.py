@@ -2,6 +2,7 @@ import argparse
 import json
 import re
 import sys
+from fractions import Fraction
 
 from openroad import Design, Tech
 
@@ -305,6 +306,58 @@ def scan_inputs(net, flops, end_name):
     return found
 
 
+def clock_source(flop):
+    """The port or cell pin that a flop's clock comes from, through buffers and inverters."""
+    net = flop.findITerm("CLK").getNet()
+    for hop in range(100):
+        if net is None:
+            return "nothing"
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return f"net {net.getName()}"
+        inst = drivers[0].getInst()
+        if not REPEATERS.match(inst.getMaster().getName()):
+            return f"{plain(inst.getName()).replace('/', '.')}/{drivers[0].getMTerm().getName()}"
+        net = inst.findITerm("A").getNet()
+    return "a loop"
+
+
+def check_lengths(chains, sources):
+    """Chain lengths against the split of the chains among the clock domains.
+
+    Within a domain the lengths differ by at most one flop. A domain has a further chain only if taking it
+    away would leave that domain with at least as many flops per chain as any other domain has, which makes
+    the longest chain the least that any split of CHAINS chains allows (the least L for which the sum over
+    the domains of ceil(flops / L) is at most CHAINS)."""
+    flops = {}
+    for source in sources.values():
+        flops[source] = flops.get(source, 0) + 1
+    lengths = {}
+    for source, length in chains:
+        lengths.setdefault(source, []).append(length)
+    for source, count in sorted(flops.items()):
+        if source not in lengths:
+            fail("chains", f"no chain holds the {count} flops clocked from {source}")
+    for source, found in sorted(lengths.items()):
+        if max(found) - min(found) > 1:
+            fail("chains", f"the chains clocked from {source} run from {min(found)} to {max(found)} flops")
+    densest = max(Fraction(flops[source], len(found)) for source, found in lengths.items())
+    for source, found in sorted(lengths.items()):
+        if len(found) > 1 and Fraction(flops[source], len(found) - 1) < densest:
+            fail("chains", f"{source} has {len(found)} chains for {flops[source]} flops, one more than its share")
+    bound = 1
+    while sum(-(-count // bound) for count in flops.values()) > CHAINS:
+        bound += 1
+    every = [length for _, length in chains]
+    if max(every) > bound:
+        fail("chains", f"the longest chain has {max(every)} flops, and the domains allow {bound}")
+    split = ", ".join(f"{source} {flops[source]} flops in {len(found)}" for source, found in sorted(lengths.items()))
+    return f"longest allowed {bound}; {split}"
+
+
 def check_chains(block, rtlil):
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     if not flops:
@@ -323,8 +376,9 @@ def check_chains(block, rtlil):
                 if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
                     frontier.append(iterm.getInst().findITerm("Y").getNet())
     firsts = sync_first_stages(block, rtlil)
+    sources = {name: clock_source(inst) for name, inst in flops.items()}
     seen = set()
-    lengths = []
+    chains = []
     for chain in range(CHAINS):
         port_in = block.findBTerm(f"scan_in[{chain}]")
         port_out = block.findBTerm(f"scan_out[{chain}]")
@@ -335,6 +389,7 @@ def check_chains(block, rtlil):
         net = through_buffer(port_in.getNet(), True)
         length = 0
         last = None
+        clocks = set()
         while net is not None and length <= len(flops):
             reached = scan_inputs(net, flops, end_net.getName())
             if last is not None and reached == "end":
@@ -349,11 +404,15 @@ def check_chains(block, rtlil):
                 last = None
                 break
             seen.add(last.getName())
+            clocks.add(sources[last.getName()])
             length += 1
             net = last.findITerm("QN").getNet()
         if last is None:
             continue
-        lengths.append(length)
+        if len(clocks) > 1:
+            fail("chains", f"chain {chain} holds flops clocked from {', '.join(sorted(clocks))}")
+            continue
+        chains.append((clocks.pop(), length))
         if last.getName() in firsts:
             fail("chains", f"chain {chain} ends on the synchroniser's first stage {plain(last.getName())}")
     missing = len(flops) - len(seen)
@@ -363,10 +422,13 @@ def check_chains(block, rtlil):
         net = inst.findITerm("SE").getNet()
         if net is None or net.getName() not in enable_nets:
             fail("chains", f"{plain(inst.getName())} has SE off scan_en")
-    if len(lengths) == CHAINS and max(lengths) - min(lengths) > 1:
-        fail("chains", f"chain lengths run from {min(lengths)} to {max(lengths)}")
-    if lengths:
-        passed("chains", f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} flops")
+    if len(chains) < CHAINS:
+        fail("chains", f"only {len(chains)} of {CHAINS} chains are whole and on one clock")
+        return
+    split = check_lengths(chains, sources)
+    lengths = [length for _, length in chains]
+    passed("chains", f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, each on one clock, "
+           f"{len(seen)} flops; {split}")
 
 
 def main():

@@ -83,9 +83,9 @@ reason = "the status snapshot is held on clk_in while the acknowledge is up, and
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_regs.apb_prdata", "u_apb_regs.apb_pslverr"]
+from = ["u_apb_regs.apb_prdata"]
 to = ["scan_out"]
-reason = "scan_out carries the last flop of a chain and is read only in shift, where every scan flop is clocked by clk_in"
+reason = "scan_out carries the last flop of the only pclk chain, an APB read data register at the north end of its strip, and is read only in shift, where the APB clock mux puts every scan flop on clk_in"
 
 [[crossing]]
 scheme = "reset"
