@@ -13,5 +13,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # clock ahead of a reference pin (test_mode), so the stages are reported by report_layout.tcl instead.
 export SKIP_REPORT_METRICS = 1
 
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_pre.tcl

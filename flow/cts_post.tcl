@@ -129,8 +129,9 @@ for {set round 0} {$round < 12} {incr round} {
     estimate_parasitics -placement
 }
 
-# setup and hold at both corners
-repair_timing_helper
+# setup at both corners
+# Hold follows in a session of its own with the fast corner alone (flow/hold_repair.tcl).
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose

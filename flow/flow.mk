@@ -84,9 +84,10 @@ ORFS_LAYOUT = $(ORFS) DESIGN_CONFIG=$(LAYOUT_CONFIG)
 LAYOUT_SETTINGS = cat $(FLOW_CONFIG) $(LAYOUT_CONFIG); echo '$(FLOW_DONT_USE)'
 
 $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-	$(PROJECT_DIR)/constraints/flow.sdc $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl,\
+	$(PROJECT_DIR)/constraints/flow.sdc $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl \
+	$(PROJECT_DIR)/flow/hold_repair.tcl,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/3_place.odb))
-$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc,\
+$(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/grt_pre.tcl,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb))
@@ -98,7 +99,11 @@ $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_STAMPS)/cts.sha
-	$(call flow_time,clock tree and repair) $(ORFS_LAYOUT) do-4_1_cts do-4_cts
+	$(call flow_time,clock tree and setup repair) $(ORFS_LAYOUT) do-4_1_cts
+	rm -f $(FLOW_RESULTS)/4_cts.odb
+	$(call flow_time,hold repair at FF) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_repair.tcl \
+		RUN_LOG_NAME_STEM=4_2_hold HOLD_IN=$(FLOW_RESULTS)/4_1_cts.odb HOLD_OUT=$(FLOW_RESULTS)/4_cts.odb
+	test -s $(FLOW_RESULTS)/4_cts.odb
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
