@@ -94,7 +94,7 @@ $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_
 $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(PROJECT_DIR)/flow/final_pre.tcl,$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_route.odb))
 
-.PHONY: cts grt route final cts-report grt-report route-report
+.PHONY: cts grt route final layout-picture cts-report grt-report route-report
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 
@@ -120,6 +120,11 @@ final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/final.sha
 	$(call flow_time,final report and GDS) $(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# picture of the final GDS
+layout-picture: $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -r $(PROJECT_DIR)/flow/gds_picture.py -rd gds_path=$< \
+		-rd lyp_path=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png_path=$(FLOW_REPORTS)/6_final.png
 
 # stage reports
 # Timing is that of sign-off's func mode, in one session for each corner.
