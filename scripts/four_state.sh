@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: four_state.sh rtl | NETLIST | ODB
+# usage: four_state.sh rtl | NETLIST | ODB, with FOUR_STATE_DIR naming the folder for the runs
 set -uo pipefail
 project=$(cd "$(dirname "$0")/.." && pwd)
 target=${1:-}
@@ -27,18 +27,40 @@ else
     source_path=$(realpath "$target")
     name=$(basename "${source_path%.*}")_$(printf %s "$source_path" | md5sum | cut -c1-6)
 fi
-run=$project/build/sim/four_state/$name
+run=${FOUR_STATE_DIR:-$project/build/sim/four_state}/$name
 rm -rf "$run"
 mkdir -p "$run"
 start=$SECONDS
 
 # netlist of a database
+# Tap, filler and decap cells have no logic and are left out of the netlist. A netlist that is given
+# keeps them, and the kit's empty modules stand in for the ones that the flow places.
 if [[ $target == *.odb ]]; then
     command -v openroad > /dev/null || fail "openroad not found"
     netlist=$run/netlist.v
-    printf 'read_db %s\nwrite_verilog %s\n' "$source_path" "$netlist" > "$run/write_netlist.tcl"
-    openroad -no_splash -exit "$run/write_netlist.tcl" > "$run/write_netlist.log" 2>&1
+    cat > "$run/write_netlist.tcl" <<'EOF'
+read_db $::env(NETLIST_ODB)
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $physical} {
+        incr removed
+    }
+}
+puts "netlist: $removed tap, filler and decap cells left out"
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
+EOF
+    NETLIST_ODB=$source_path NETLIST_FILE=$netlist openroad -no_splash -exit "$run/write_netlist.tcl" \
+        > "$run/write_netlist.log" 2>&1
     [[ -s $netlist ]] || fail "openroad wrote no netlist, see $run/write_netlist.log"
+    grep -h "^netlist:" "$run/write_netlist.log"
 elif [[ $target != rtl ]]; then
     netlist=$source_path
 fi

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# usage: scan_shift.sh [NETLIST | ODB], by default the placed database; SCAN_REPORT names the stitch report
+# usage: scan_shift.sh [NETLIST | ODB [STITCH_REPORT]], by default the placed database and the flow's stitch
+# report (or SCAN_REPORT); SCAN_SHIFT_DIR names the folder for the runs
 set -uo pipefail
 project=$(cd "$(dirname "$0")/.." && pwd)
 results=$project/build/flow/results/asap7/dragontail_cdr/base
 target=${1:-$results/3_place.odb}
-report=${SCAN_REPORT:-$project/build/flow/reports/asap7/dragontail_cdr/base/scan_chains.rpt}
+report=${2:-${SCAN_REPORT:-$project/build/flow/reports/asap7/dragontail_cdr/base/scan_chains.rpt}}
 
 fail() {
     echo "scan_shift $target: FAIL ($1)"
@@ -21,20 +22,43 @@ for file in "$project/tb/scan_shift_tb.sv" "${models[@]}"; do
     [[ -f $file ]] || fail "missing $file"
 done
 [[ -f $target ]] || fail "missing $target"
+[[ -f $report ]] || fail "missing stitch report $report"
 source_path=$(realpath "$target")
 name=$(basename "${source_path%.*}")_$(printf %s "$source_path" | md5sum | cut -c1-6)
-run=$project/build/sim/scan_shift/$name
+run=${SCAN_SHIFT_DIR:-$project/build/sim/scan_shift}/$name
 rm -rf "$run"
 mkdir -p "$run"
 start=$SECONDS
 
-# netlist
+# netlist of a database
+# Tap, filler and decap cells have no logic and are left out of the netlist. A netlist that is given
+# keeps them, and the kit's empty modules stand in for the ones that the flow places.
 if [[ $target == *.odb ]]; then
     command -v openroad > /dev/null || fail "openroad not found"
     netlist=$run/netlist.v
-    printf 'read_db %s\nwrite_verilog %s\n' "$source_path" "$netlist" > "$run/write_netlist.tcl"
-    openroad -no_splash -exit "$run/write_netlist.tcl" > "$run/write_netlist.log" 2>&1
+    cat > "$run/write_netlist.tcl" <<'EOF'
+read_db $::env(NETLIST_ODB)
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+set removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $physical} {
+        incr removed
+    }
+}
+puts "netlist: $removed tap, filler and decap cells left out"
+write_verilog -remove_cells $physical $::env(NETLIST_FILE)
+EOF
+    NETLIST_ODB=$source_path NETLIST_FILE=$netlist openroad -no_splash -exit "$run/write_netlist.tcl" \
+        > "$run/write_netlist.log" 2>&1
     [[ -s $netlist ]] || fail "openroad wrote no netlist, see $run/write_netlist.log"
+    grep -h "^netlist:" "$run/write_netlist.log"
 else
     netlist=$source_path
 fi
@@ -130,13 +154,10 @@ def trace(chain):
             return flops, inversions, f"{where} reaches {len(found)} scan inputs and {len(ends)} scan outputs"
 
 stitched = {}
-try:
-    for line in open(report_path):
-        match = re.match(r"chain (\d+) length (\d+) from (\S+) to (\S+)", line)
-        if match:
-            stitched[int(match[1])] = (int(match[2]), plain(match[3]), plain(match[4]))
-except OSError:
-    print(f"scan-shift: no stitch report at {report_path}, lengths not compared")
+for line in open(report_path):
+    match = re.match(r"chain (\d+) length (\d+) from (\S+) to (\S+)", line)
+    if match:
+        stitched[int(match[1])] = (int(match[2]), plain(match[3]), plain(match[4]))
 
 # The trace sets the lengths; a stitch report that disagrees fails the chain but does not stop its shift.
 scan_flops = sum(1 for cell, _ in instances.values() if kind(cell) == "scan")
@@ -150,12 +171,16 @@ with open(chains_path, "w") as out, open(differs_path, "w") as differs:
             continue
         chained += len(flops)
         out.write(f"{chain} {len(flops)} {inversions}\n")
-        if chain in stitched and stitched[chain] != (len(flops), flops[0], flops[-1]):
+        if chain not in stitched:
+            line = f"chain {chain:2d}: not in the stitch report"
+        elif stitched[chain] != (len(flops), flops[0], flops[-1]):
             length, first, last = stitched[chain]
             line = (f"chain {chain:2d}: the netlist has {len(flops)} flops from {flops[0]} to {flops[-1]}, "
                     f"the stitch report {length} from {first} to {last}")
-            print(f"scan-shift: {line}")
-            differs.write(line + "\n")
+        else:
+            continue
+        print(f"scan-shift: {line}")
+        differs.write(line + "\n")
 print(f"scan-shift: {scan_flops} SDFH flops in the netlist, {chained} of them in traced chains")
 EOF
 [[ $? -eq 0 && -s $run/chains.txt ]] || fail "chain trace did not run"

@@ -1,0 +1,18 @@
+import sys
+
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.readDb(sys.argv[1])
+block = design.getBlock()
+db = block.getDb()
+
+# every second LVT cell swapped for its SLVT twin
+lvt = [inst for inst in block.getInsts() if inst.getMaster().getName().endswith("_ASAP7_75t_L")
+       and inst.getMaster().getType() == "CORE"]
+for inst in lvt[::2]:
+    twin = db.findMaster(inst.getMaster().getName()[:-1] + "SL")
+    if twin is not None:
+        inst.swapMaster(twin)
+design.writeDb(sys.argv[2])
