@@ -397,25 +397,28 @@ Outline
 The outline is a rectangle of 1.6:1, long side east-west.
 It is sized so that standard cells fill 53% of the core area that the macros and their halos leave free, where the channels between macro pairs count with the halos because they hold only the pairs' read muxes, write fan-out and hold buffers.
 With the planned 7,000 um2 of standard cells and the 14,045 um2 of the 12 macros, this gives a core near 227 x 142 um, in which the macros take about 45%.
-The outline is derived again from the synthesized netlist by the floorplan script and is fixed at RTL freeze.
+The outline is derived from the synthesized netlist by the floorplan script and was fixed at RTL freeze, with the netlist of commit 9dcbbcc.
 
 The macro row sets the least width of the core.
 Each pair is two 16.72 um macros across a 9 um channel, and the two TIE stacks face each other across a channel of the same width, with 3 um between the backs of neighbouring groups and a 1.5 um halo at the ends, so the row is 227.2 um long and blocks 19,426 um2 with its halos and channels.
 The 9 um channel holds both macros' M4 pin edges (267 pins each), the pair's read mux and about five hold buffers on each macro input, some 150 um2 of cells in 6 um of rows.
 
-===============================================  ==================  ===================
-quantity                                         plan estimate       r03 netlist (N = 6)
-===============================================  ==================  ===================
-standard cells, scan flops included (um2)        7,000               6,668
+===============================================  ==================  ========================
+quantity                                         plan estimate       frozen netlist (9dcbbcc)
+===============================================  ==================  ========================
+standard cells after synthesis (um2)             not given           6,378.5
+standard cells with scan flops (um2)             7,000               6,860.1
 macros (um2)                                     14,045              14,045
-macros, halos and channels (um2)                 not given           19,426
-free core area at 53% (um2)                      13,208              12,592
-core (um)                                        227 x 142           227.6 x 140.7
-die, with a 2.16 um margin (um)                  not given           231.9 x 145.0
-===============================================  ==================  ===================
+macros, halos and channels (um2)                 not given           19,425.6
+free core area at 53% (um2)                      13,208              12,960.0
+core (um)                                        227 x 142           228.906 x 141.480
+die, with a 2.16 um margin (um)                  not given           233.226 x 145.800
+die area (um2)                                   not given           34,004
+===============================================  ==================  ========================
 
-The r03 core is only 0.4 um wider than the macro row.
-A netlist a few percent smaller would give a core narrower than the row, so the script then widens the core to the row and the cells fill less than 53% of the free area.
+The free core area is the core less the macro row, and the cells with scan flops fill 52.9% of it.
+The core is 1.7 um wider than the macro row and has an aspect of 1.60.
+The die area of 34,004 um2 is the goal for the layout.
 
 Macro row
 ---------
@@ -499,3 +502,9 @@ Other targets
 - SLVT cells are at most 28% of the instances, and LVT is unrestricted.
 - Routing uses M1 to M7, and M8 and M9 carry power.
 - The static IR drop is at most 3% on each rail.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 9dcbbcc, whose netlist gives the outline above.
+A later change to rtl/ needs a reason from a timing or layout report, a review finding or a failing test, and the commit that makes it names that reason.
