@@ -13,9 +13,13 @@ r02  38feaf4  detailed placement  -6.4 / -22.8 ps     met                not rep
 r03  644d244  detailed placement  -4.0 / -6.1 ps      met                not repaired  not routed  not routed  47,243 standard cells, 6,640 um2
 r04  4f21481  global route        -79.3 / -13,751 ps  clk_div4 -72.2 ps  -41.9 ps      0           not routed  68,778 instances, 8,123 um2 with taps
 r05  148829e  detailed placement  -4.4 / -4.8 ps      clk_div4 -16.2 ps  not repaired  not routed  not routed  47,105 standard cells, 6,636 um2
+r06  9cae758  global route        not read            clk_div4 -98.8 ps  repaired      0           not routed  8,336 hold buffers, two corners loaded
+r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-0060      not routed  not routed  48,349 standard cells, 6,783 um2 placed
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
 r02 placed the first N = 6 netlist, and r03 placed commit 644d244 from a clean clone after the CI command.
 r04 is a trial of the tool's own clock trees and global route, which showed the hold buffers and tree targets to fix before detailed routing.
 r05 is the placement of the landing's RTL and flow, made from a clean clone after the CI command.
+r06 built the project's own trunk and root balancing on the r05 netlist and found the causes of the hold buffers.
+r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-0060      not routed  not routed  48,349 standard cells, 6,783 um2 placed

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r06: own trunk, root balancing and hold after the tree
-=====================================================
+======================================================
 
 The placed database of RTL 9cae758 (the r05 netlist, chains still stitched across clock domains) was taken through the project's own trunk and root balancing (flow/cts_pre.tcl, flow/cts_post.tcl) and through global route, on 8 threads.
 Three attempts at the tree stage were stopped early, each on a cause read from its log, and the fourth ran to global route.
