@@ -3,7 +3,7 @@ Runs
 ====
 
 Each run that decided something has a record here.
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement and with the trees and global-route parasitics in r04.
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -15,6 +15,7 @@ r04  4f21481  global route        -79.3 / -13,751 ps  clk_div4 -72.2 ps  -41.9 p
 r05  148829e  detailed placement  -4.4 / -4.8 ps      clk_div4 -16.2 ps  not repaired  not routed  not routed  47,105 standard cells, 6,636 um2
 r06  9cae758  global route        not read            clk_div4 -98.8 ps  repaired      0           not routed  8,336 hold buffers, two corners loaded
 r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-0060      not routed  not routed  48,349 standard cells, 6,783 um2 placed
+r08  3520bb1  GDS, sign-off       -8.0 / -8.3 ps      met                -11.5 ps      0           2 markers   58,361 standard cells, 7,636 um2
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.

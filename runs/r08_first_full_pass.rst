@@ -4,6 +4,7 @@ r08: first full pass, clean checkout to GDS and sign-off
 
 Commit 769a377 (the frozen RTL, the trunk and root balancing, hold repair with the fast corner alone) was cloned into an empty folder and built with ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record``.
 The run reached GDS and ran the sign-off command and the project's own checks.
+During the run the clone took commits up to 722b850, which changed only the checks' scripts and documents, none of them an input of a flow stage.
 Sign-off could not read the final netlist, because the trunk, root and pad nets carried the names of their buffers, so the final stage now renames such nets (commit 045c8bf).
 ``make signoff`` was then run again in the same folder at commit 3520bb1, which redid only the final stage and the checks.
 The layout picture (signal layers M2 to M7) is ``r08_final.png``.
@@ -56,7 +57,7 @@ Placement, macros, grid, antenna, DRC, LVS, corners, clocks, electrical, sdc, co
 The one setup miss is the clk_div4 to clk_in transfer from ``u_tie_store.drain_count`` into ``u_axis_out.buffer[94]``, and the two FF hold misses are address inputs of ``u_edge_store.u_ram_b0``.
 In ``shift`` the APB registers run on clk_in through the APB clock mux, but their tree starts at the mux and arrives about 120 ps before the clk_in tree, so 80 to 101 transfers from pclk registers into clk_in synchroniser stages and 27 or 28 APB read-data outputs miss hold.
 The flow's own constraints keep pclk apart from clk_in, so no stage repaired them.
-The 6 nets that shared a buffer's name read back without parasitics, and every check that reads the final netlist (rtl, structure, crossings, equiv, gatesim, power, ir) stopped at Yosys::
+Five of the six nets that shared a buffer's name read back without parasitics, and every check that reads the final netlist (rtl, structure, crossings, equiv, gatesim, power, ir) stopped at Yosys::
 
     ERROR: Cannot add cell `\clk_div2_pad_0' because a signal with the same name was already created
 
@@ -64,3 +65,52 @@ The project's checks gave SLVT at 10.0% (5,807 of 58,361 standard cells) and 58.
 The clock report on the extracted final database passed insertion (250.7 ps), skew (30.6 ps), crossing pairs (within 30.0 ps over 9,647 pairs) and port registers (6.7 ps) at SS and everything at FF, and missed one crossing group at SS (u_capture to u_packer, a 25.0 ps launch spread against 25 ps).
 The placement estimate after the tree had read 455.6 ps and 119.5 ps of skew on clk_div4, from a branch buffer over the TIE store whose leaf buffers lie 50 to 90 um away, so the estimate's clock wire (M5 resistance for every route) overstates this tree.
 The four-state and scan shift simulations of the final netlist did not compile, for the same names; the four-state simulation of the RTL passed.
+
+Sign-off after the rename
+=========================
+
+At 3520bb1 the final stage renamed six nets, and sign-off then read the final netlist.
+Placement, macros, grid, structure, equiv, crossings, gatesim, bench, coverage, mutants, power, ir, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions and goals passed, and antenna and record had nothing to judge (the kit has no antenna rules, and runs/signoff.csv was written by this run).
+The verdict was SIGNOFF FAIL, because the pending list still held the rows of the checks that had not run in the first reading; those rows are now removed.
+
+=====================  ========================================================================================
+figure                 value
+=====================  ========================================================================================
+setup, func            -8.0 ps at SS on 2 endpoints (the same clk_div4 to clk_in transfer), met at TT and FF
+hold, func             met at SS and TT, -11.5 ps at FF on 3 macro address inputs
+hold, shift            -68.9 / -66.8 / -69.6 ps at SS / TT / FF on 95 to 122 endpoints
+output hold, shift     -12.4 / -25.4 / -35.0 ps at SS / TT / FF on 27 to 30 APB read-data ports
+clock latency          317.5 ps at SS (clk_in mean 312.3 ps), clock-pin slew 55.5 ps at TT
+power at SS            92.9 mW, of which 76.7 mW in the macros and 2.8 mW leakage
+static IR drop         1.54% (9.7 mV), fed over the 33 pin shapes of each rail on M9
+mutants, coverage      29 of 30 and 17 of 20 in control, 99.3% of lines and 98.8% of branches
+=====================  ========================================================================================
+
+With the trunk and root nets now extracted, clk_in arrives about 55 ps later than in the first reading, and the shift-mode hold misses grew from about 44 ps to about 70 ps.
+The rtl check, which compares the final netlist with the RTL by proof and over random cycles, found 4 of 108 outputs (tie_tkeep[0], [2], [4] and [7]) and 693 of 6,679 registers differing.
+It also lists 41 RTL registers without a partner in the netlist, among them the tie_tkeep and skid_keep bits that synthesis can merge with equal registers, and 9 netlist registers without one (u_loop.state, re-encoded).
+Since the final netlist equals the synthesized one (equiv passes), the difference lies between the RTL and synthesis; the differing points were not read one by one.
+
+The project's checks on this database:
+
+============================  ====================================================================================
+check                         result
+============================  ====================================================================================
+make check-final              SLVT 10.0%, die equal to the outline, 58.9% of the free core, 58,373 instances
+clock report, SS              groups fail (u_capture to u_packer, 25.0 ps launch spread), the rest pass
+clock report, FF              every item passes (insertion 156.4 ps, skew 19.1 ps)
+four-state, final netlist     pass: 24 clk_in cycles in reset, 321 clk_div2 and 160 clk_div4 edges after it
+four-state, RTL               pass
+scan shift, final database    pass, all 16 chains, in 72 s
+============================  ====================================================================================
+
+The clock report's extracted arrivals are about 87 ps below sign-off's (clk_in mean 225.0 ps against 312.3 ps at SS), and the cause was not found, so its passing items are not relied on.
+Seventeen bad inputs of the project's checks, the clock report's among them, failed as expected on this build's placed and tree databases with ``make check-cases``.
+
+Next
+====
+
+- Shift hold: pad the pclk tree at the mux output to the clk_in mean, which costs nothing in ``func`` where pclk is asynchronous, and repair hold with the shift constraints as well.
+- The clk_div4 branch over the TIE store, whose leaf buffers lie 50 to 90 um from their driver, and the setup miss on the clk_div4 to clk_in transfer that it causes.
+- Synthesis without FSM re-encoding and register merging, for the rtl check, and the clock report's extraction against sign-off's.
+- The two M4 spacing markers at the TIE store's pin edges, and the FF hold misses at the macro address inputs, by an ECO on the routed database.
