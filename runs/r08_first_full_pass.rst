@@ -72,6 +72,7 @@ Sign-off after the rename
 At 3520bb1 the final stage renamed six nets, and sign-off then read the final netlist.
 Placement, macros, grid, structure, equiv, crossings, gatesim, bench, coverage, mutants, power, ir, DRC, LVS, corners, parasitics, clocks, electrical, sdc, constrained, exceptions and goals passed, and antenna and record had nothing to judge (the kit has no antenna rules, and runs/signoff.csv was written by this run).
 The verdict was SIGNOFF FAIL, because the pending list still held the rows of the checks that had not run in the first reading; those rows are now removed.
+A later run limited to slack, routing, parasitics, equiv and crossings, with the pending list of a4ae4e2, passed equiv, crossings and parasitics and left slack and routing open on their pending rows (SIGNOFF PARTIAL).
 
 =====================  ========================================================================================
 figure                 value
