@@ -3,6 +3,7 @@ Runs
 ====
 
 Each run that decided something has a record here.
+runs/signoff.csv holds the main figures of r08 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
 Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================

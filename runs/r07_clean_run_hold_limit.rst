@@ -4,7 +4,7 @@ r07: clean run of the frozen RTL, stopped at the tree
 
 Commit 9dcbbcc (the frozen RTL, chains inside one clock domain, the trunk and root balancing) was cloned into an empty folder and started with ``make signoff`` on 8 threads.
 It placed the design and built the trees, and then stopped in hold repair with both corners loaded.
-The layout picture of the placement is ``r07_place.png``.
+The layout picture of the placement is ``r07_place.png``, written by ``make place-report``.
 
 Placement
 =========

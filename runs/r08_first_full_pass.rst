@@ -7,7 +7,7 @@ The run reached GDS and ran the sign-off command and the project's own checks.
 During the run the clone took commits up to 722b850, which changed only the checks' scripts and documents, none of them an input of a flow stage.
 Sign-off could not read the final netlist, because the trunk, root and pad nets carried the names of their buffers, so the final stage now renames such nets (commit 045c8bf).
 ``make signoff`` was then run again in the same folder at commit 3520bb1, which redid only the final stage and the checks.
-The layout picture (signal layers M2 to M7) is ``r08_final.png``.
+The layout picture (signal layers M2 to M7) is ``r08_final.png``, written by ``make layout-picture``.
 
 Flow
 ====
