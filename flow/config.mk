@@ -9,8 +9,8 @@ export PROJECT_DIR
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = CROSSINGS_PER_WORD 6
-export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
-export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # sram macros
@@ -33,7 +33,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Two thirds of the endpoints under a 20 ps margin had positive hold slack at FF already, mostly scan
+# shift paths of one wire (r08), so the margin is 10 ps and the ECO stage takes what extraction moves.
+export HOLD_SLACK_MARGIN = 10
 
 # floorplan
 # flow/floorplan.py writes the outline and the macro row's halo here from the synthesized netlist

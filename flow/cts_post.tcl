@@ -1,27 +1,4 @@
-# leaf nets of a clock tree
-proc tree_leaf_nets {net} {
-    set leaves {}
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            # the tree's dummy loads drive nothing
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                lappend leaves {*}[tree_leaf_nets $output]
-            }
-        } else {
-            incr sinks
-        }
-    }
-    if {$sinks > 0} {
-        lappend leaves $net
-    }
-    return $leaves
-}
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
 # macros onto the register tree
 # Each SRAM clock pin joins the leaf net of its own clock whose buffer is nearest, so that the macro is
@@ -90,22 +67,6 @@ proc mean_clock_arrivals {} {
         dict set means $clock [expr {[dict get $sums $clock] / $count}]
     }
     return $means
-}
-
-proc pad_clock_root {net_name index} {
-    set block [ord::get_db_block]
-    set net [$block findNet $net_name]
-    set driver [$net getFirstOutput]
-    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_BUF_LIST)] ${net_name}_pad_$index]
-    set pad_net [odb::dbNet_create $block ${net_name}_pad_$index]
-    $pad_net setSigType CLOCK
-    $driver disconnect
-    $driver connect $pad_net
-    [$pad findITerm A] connect $pad_net
-    [$pad findITerm Y] connect $net
-    lassign [$driver getAvgXY] found x y
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
 }
 
 set root_of [dict create clk_in [lindex $::clock_root_nets 0] clk_div2 [lindex $::clock_root_nets 1] \

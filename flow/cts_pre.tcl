@@ -52,7 +52,7 @@ place_clock_cell $pclk_mux $root_x [expr {$root_y + 2 * $micron}]
 set port_net [$block findNet clk_in]
 set root_buffer [odb::dbInst_create $block $trunk_master clk_in_root]
 place_clock_cell $root_buffer $root_x [expr {$root_y - 2 * $micron}]
-set root_net [odb::dbNet_create $block clk_in_root]
+set root_net [odb::dbNet_create $block clk_in_trunk_end]
 set leaf_net [odb::dbNet_create $block clk_in_leaves]
 $root_net setSigType CLOCK
 $leaf_net setSigType CLOCK
@@ -95,7 +95,7 @@ for {set index 0} {$index < $trunk_count} {incr index} {
     if {$index == $trunk_count - 1} {
         set net $root_net
     } else {
-        set net [odb::dbNet_create $block clk_in_trunk_$index]
+        set net [odb::dbNet_create $block clk_in_trunk_net_$index]
         $net setSigType CLOCK
     }
     [$buffer findITerm Y] connect $net
@@ -135,5 +135,8 @@ foreach net $::clock_root_nets {
     lappend tree_nets $net
 }
 set ::clock_root_nets $tree_nets
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
-    -clk_nets $tree_nets]
+# The builder's obstruction-aware mode moves branch buffers that fall over a macro back towards the root,
+# up to 90 um from leaves in the channels between the SRAMs (clk_div4 leaves 110 ps late over the TIE
+# store). Without it, legalization puts them into the nearest channel row.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -no_obstruction_aware \
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]

@@ -1,6 +1,6 @@
 # net names apart from instance names
-# The trunk, root and pad nets were created with the names of their buffers, and a Verilog netlist
-# cannot declare a wire and a cell of one name, so each such net takes a suffix.
+# A Verilog netlist cannot declare a wire and a cell of one name, so any net named like an instance takes
+# a suffix. The clock scripts name their nets apart, so none is expected.
 read_db $::env(FINAL_ODB)
 set block [ord::get_db_block]
 set renamed 0

@@ -36,7 +36,7 @@ endef
 SYNTH_SETTINGS = sed '/^\# timing corners/,$$$$d' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
 STAGE_SETTINGS = cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/flow.sdc,$(SYNTH_SETTINGS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc,$(SYNTH_SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 	$(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pdn.tcl,\
 	$(STAGE_SETTINGS),$(FLOW_RESULTS)/1_synth.odb))
@@ -84,8 +84,8 @@ ORFS_LAYOUT = $(ORFS) DESIGN_CONFIG=$(LAYOUT_CONFIG)
 LAYOUT_SETTINGS = cat $(FLOW_CONFIG) $(LAYOUT_CONFIG); echo '$(FLOW_DONT_USE)'
 
 $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-	$(PROJECT_DIR)/constraints/flow.sdc $(PROJECT_DIR)/flow/cts_pre.tcl $(PROJECT_DIR)/flow/cts_post.tcl \
-	$(PROJECT_DIR)/flow/hold_repair.tcl,\
+	$(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/flow/cts_pre.tcl \
+	$(PROJECT_DIR)/flow/cts_post.tcl $(PROJECT_DIR)/flow/clock_tree.tcl $(PROJECT_DIR)/flow/hold_repair.tcl,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/grt_pre.tcl,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/4_cts.odb))
@@ -96,14 +96,27 @@ $(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_
 
 .PHONY: cts grt route final layout-picture cts-report grt-report route-report
 
+# Hold is repaired one corner and one mode a session, after the tree's setup repair with both corners:
+# the APB tree is first padded against clk_in in shift at SS, then hold is repaired in func at FF and in
+# shift at FF and SS. The last step reports func at both corners again.
+hold_run = $(call flow_time,$(1)) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_repair.tcl \
+	RUN_LOG_NAME_STEM=$(1) HOLD_IN=$(FLOW_RESULTS)/$(2).odb HOLD_OUT=$(FLOW_RESULTS)/$(3).odb \
+	HOLD_CORNER=$(4) HOLD_SDC=$(PROJECT_DIR)/constraints/$(5).sdc HOLD_FREE_TEST_MODE=$(if $(filter shift,$(5)),1,0) \
+	HOLD_BALANCE_PCLK=$(6)
+
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_STAMPS)/cts.sha
 	$(call flow_time,clock tree and setup repair) $(ORFS_LAYOUT) do-4_1_cts
 	rm -f $(FLOW_RESULTS)/4_cts.odb
-	$(call flow_time,hold repair at FF) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/hold_repair.tcl \
-		RUN_LOG_NAME_STEM=4_2_hold HOLD_IN=$(FLOW_RESULTS)/4_1_cts.odb HOLD_OUT=$(FLOW_RESULTS)/4_cts.odb
+	$(call hold_run,4_2_pclk,4_1_cts,4_2_pclk,slow,shift,1)
+	$(call hold_run,4_3_hold_func,4_2_pclk,4_3_hold_func,fast,func,0)
+	$(call hold_run,4_4_hold_shift_ff,4_3_hold_func,4_4_hold_shift_ff,fast,shift,0)
+	$(call hold_run,4_5_hold_shift_ss,4_4_hold_shift_ff,4_cts,slow,shift,0)
 	test -s $(FLOW_RESULTS)/4_cts.odb
+	$(call layout_report_run,cts,4_cts,slow,placement)
+	$(call layout_report_run,cts,4_cts,fast,placement)
+	cat $(FLOW_REPORTS)/cts_slow.txt $(FLOW_REPORTS)/cts_fast.txt
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 
@@ -169,6 +182,22 @@ clock-report:
 		if grep -q '^FAIL ' $$report; then status=1; fi; \
 	done; exit $$status
 
+
+# crossing skew
+# Arrival difference at every crossing register pair of the clk_in family, at SS and FF, from the clock
+# report's pairs. The per-pair table and the summary go next to the clock reports.
+.PHONY: crossing-skew
+crossing-skew:
+	rm -f $(FLOW_REPORTS)/clock_report_slow.txt $(FLOW_REPORTS)/clock_report_fast.txt \
+		$(FLOW_REPORTS)/clock_report_slow_pairs.tsv $(FLOW_REPORTS)/clock_report_fast_pairs.tsv \
+		$(FLOW_REPORTS)/crossing_skew.tsv $(FLOW_REPORTS)/crossing_skew_summary.txt
+	-$(call clock_report_run,slow)
+	-$(call clock_report_run,fast)
+	python3 $(PROJECT_DIR)/scripts/crossing_skew.py \
+		--slow-report $(FLOW_REPORTS)/clock_report_slow.txt --slow-pairs $(FLOW_REPORTS)/clock_report_slow_pairs.tsv \
+		--fast-report $(FLOW_REPORTS)/clock_report_fast.txt --fast-pairs $(FLOW_REPORTS)/clock_report_fast_pairs.tsv \
+		--table $(FLOW_REPORTS)/crossing_skew.tsv --summary $(FLOW_REPORTS)/crossing_skew_summary.txt
+
 # placed timing and picture
 # Timing is that of sign-off's func mode, at SS for setup and at FF for hold, with ideal clocks.
 place-report: $(FLOW_RESULTS)/3_place.odb
@@ -213,7 +242,7 @@ ci-place: NUM_CORES = 8
 ci-place: CHECK_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
-		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc
+		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc
 	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk check-floorplan CHECK_DB=$(CHECK_DB) NUM_CORES=8 \
 		PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) RTL_FILES='$(RTL_FILES)'
 	cd $(PROJECT_DIR) && signoff run signoff/dragontail_cdr.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb \

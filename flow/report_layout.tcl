@@ -21,8 +21,13 @@ switch $::env(PARASITICS) {
         estimate_parasitics -global_routing
     }
     extraction {
+        # the timer sees an extraction only once its SPEF is read back
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
+        set spef_path "[file rootname $::env(REPORT_FILE)].spef"
+        write_spef $spef_path
+        read_spef $spef_path
+        file delete $spef_path
     }
 }
 

@@ -24,4 +24,3 @@ r02 placed the first N = 6 netlist, and r03 placed commit 644d244 from a clean c
 r04 is a trial of the tool's own clock trees and global route, which showed the hold buffers and tree targets to fix before detailed routing.
 r05 is the placement of the landing's RTL and flow, made from a clean clone after the CI command.
 r06 built the project's own trunk and root balancing on the r05 netlist and found the causes of the hold buffers.
-r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-0060      not routed  not routed  48,349 standard cells, 6,783 um2 placed

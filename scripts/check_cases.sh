@@ -68,9 +68,9 @@ expect limits_few_cells utilization "$(final_check --odb "$odb" --outline "$outl
 
 # constraints, macros and supplies
 mutate macro_overlap
-expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/flow.sdc")"
+expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/func.sdc")"
 mutate supply_open
-expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/flow.sdc")"
+expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/func.sdc")"
 expect unmatched_constraint sdc "$(place_check "$odb" "$cases/unmatched_constraint.sdc")"
 expect unconstrained_outputs unconstrained "$(place_check "$odb" "$cases/unconstrained_outputs.sdc")"
 
@@ -85,6 +85,15 @@ eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_cas
     CLOCK_DB=$build/clock_skewed.odb CLOCK_REPORT=$build/clock_skewed.txt CLOCK_PAIRS=$build/clock_skewed.tsv" \
     > /dev/null 2>&1
 expect clock_skewed skew "$(grep -v 'not computed' "$build/clock_skewed.txt" 2>&1)"
+
+# crossing pairs of the same skewed tree at both corners
+eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_case_fast CLOCK_CORNER=fast \
+    CLOCK_DB=$build/clock_skewed.odb CLOCK_REPORT=$build/clock_skewed_fast.txt CLOCK_PAIRS=$build/clock_skewed_fast.tsv" \
+    > /dev/null 2>&1
+expect crossing_skew crossings "$(python3 "$scripts/crossing_skew.py" --slow-report "$build/clock_skewed.txt" \
+    --slow-pairs "$build/clock_skewed.tsv" --fast-report "$build/clock_skewed_fast.txt" \
+    --fast-pairs "$build/clock_skewed_fast.tsv" --table "$build/crossing_skew.tsv" \
+    --summary "$build/crossing_skew_summary.txt" 2>&1)"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

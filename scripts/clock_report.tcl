@@ -1,7 +1,7 @@
 # Arguments come from the environment: CLOCK_DB, CLOCK_CORNER (slow or fast), CLOCK_REPORT, CLOCK_PAIRS,
-# and optionally CLOCK_SDC and CLOCK_PARASITICS (placement, global_route or extraction). Each session
-# loads one corner, because with several a divided clock takes the slow corner's latency up to its gate
-# at the fast one too.
+# and optionally CLOCK_SDC, CLOCK_PARASITICS (placement, global_route or extraction) and CLOCK_SPEF, a
+# SPEF of the same database to read instead of extracting. Each session loads one corner, because with
+# several a divided clock takes the slow corner's latency up to its gate at the fast one too.
 
 set family {clk_in clk_div2 clk_div4}
 set insertion_limit 420.0
@@ -64,17 +64,11 @@ set failure [catch {
         read_liberty $library
     }
 
-    set step "database and constraints"
+    set step "database"
     if {![file readable $db_path]} {
         error "cannot read $db_path"
     }
     read_db $db_path
-    set ::clock_tree_built 1
-    source $sdc_path
-    set_propagated_clock [all_clocks]
-    if {[sta::unit_scale time] < 0.99e-12 || [sta::unit_scale time] > 1.01e-12} {
-        error "the session's time unit is [sta::unit_scale time] s, not 1 ps"
-    }
 
     set step "parasitics"
     # Wires in the database mean a detailed route, guides a global one.
@@ -97,29 +91,92 @@ set failure [catch {
     if {[info exists ::env(CLOCK_PARASITICS)]} {
         set parasitics $::env(CLOCK_PARASITICS)
     }
-    source $platform/setRC.tcl
+    set spef_path ""
+    if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+        set parasitics spef
+        set spef_path $::env(CLOCK_SPEF)
+    }
+
+    # The timer sees nothing of extract_parasitics until its SPEF is read back, so an extraction is
+    # written out and read like any other SPEF.
+    if {$parasitics eq "extraction"} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        set spef_path "[file rootname $report_path].spef"
+        write_spef $spef_path
+        set parasitics_text "extracted from the detailed route with the platform's rules"
+    } elseif {$parasitics eq "spef"} {
+        if {![file readable $spef_path]} {
+            error "cannot read $spef_path"
+        }
+        set parasitics_text "read from [file tail $spef_path]"
+    } elseif {$parasitics ni {placement global_route}} {
+        error "unknown parasitics '$parasitics'"
+    }
+    if {$spef_path ne ""} {
+        read_spef $spef_path
+    }
+
+    set step "constraints"
+    set ::clock_tree_built 1
+    source $sdc_path
+    set_propagated_clock [all_clocks]
+    if {[sta::unit_scale time] < 0.99e-12 || [sta::unit_scale time] > 1.01e-12} {
+        error "the session's time unit is [sta::unit_scale time] s, not 1 ps"
+    }
+
+    # The port delays of the constraints ask for clock arrivals, after which set_load no longer reaches
+    # the nets' reduced models, so the SPEF is read again as sign-off does.
     switch $parasitics {
         placement {
+            source $platform/setRC.tcl
             set_wire_rc -clock -layer M5
             estimate_parasitics -placement
             set parasitics_text "estimated from placement, clock wires as M5"
         }
         global_route {
+            source $platform/setRC.tcl
             estimate_parasitics -global_routing
             set parasitics_text "estimated from the global route guides"
         }
-        extraction {
-            define_process_corner -ext_model_index 0 X
-            extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-            set parasitics_text "extracted from the detailed route with the platform's rules"
-        }
         default {
-            error "unknown parasitics '$parasitics'"
+            read_spef $spef_path
+            if {$parasitics eq "extraction"} {
+                file delete $spef_path
+            }
         }
     }
+
+    set step "parasitics on the clock nets"
+    # A clock net without parasitics times with pin loads alone, which reads the tree far too early.
+    # Dummy loads of the tree drive no net and are left out.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "cannot read report_parasitic_annotation"
+    }
+    set bare_clocks {}
+    foreach line [lrange [split $annotation \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "cannot find the driver $name of report_parasitic_annotation"
+        }
+        if {([$pin is_top_level_port] || [$pin net] ne "NULL") && [sta::is_clock $pin]} {
+            lappend bare_clocks $name
+        }
+    }
+    if {[llength $bare_clocks]} {
+        error "[llength $bare_clocks] clock drivers have no parasitics, first [lindex $bare_clocks 0]"
+    }
+
     lappend header "[file tail $db_path] at the $corner corner, constraints [file tail $sdc_path], propagated clocks"
-    lappend header "parasitics $parasitics_text"
-    lappend header "arrivals are late rising-edge arrivals at register and macro clock pins in ps, derates included"
+    lappend header "parasitics $parasitics_text, $unannotated drivers without, none of them on a clock net"
+    lappend header "arrivals are rising-edge clock arrivals at register and macro clock pins in ps, midway between early and late"
     lappend header "limits from the block specification (Clock tree) and the design review (DR9, DR10)"
 
     set step "register clock pins"
@@ -145,10 +202,15 @@ set failure [catch {
             lappend unclocked $name
             continue
         }
-        set time [get_property $pin arrival_max_rise]
-        if {![string is double -strict $time] || abs($time) > 1e6} {
-            error "no clock arrival at [get_full_name $pin] ($time)"
+        # Midway between early and late takes out the derates, which sign-off's clock figures do too.
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        foreach time [list $early $late] {
+            if {![string is double -strict $time] || abs($time) > 1e6} {
+                error "no clock arrival at [get_full_name $pin] ($time)"
+            }
         }
+        set time [expr {($early + $late) / 2.0}]
         dict set arrival $name $time
         dict set clock_of $name $clocks
         dict set kind_of $name [expr {[string match fakeram_* $cell] ? "macro" : "flop"}]

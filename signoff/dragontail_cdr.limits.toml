@@ -98,3 +98,15 @@ min = 1.0
 [[goal]]
 figure = "bench_loop_edges_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: 233.226 x 145.800 um from 53% of the free core on the frozen netlist, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 34000.0
+max = 34010.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

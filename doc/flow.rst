@@ -1,0 +1,85 @@
+====================
+Implementation flow
+====================
+
+The block is built by OpenROAD-flow-scripts with the project's own hooks, from ``make`` in the repository root.
+Each stage writes a database under ``build/flow/results`` and is redone only when the content of its inputs changes.
+
+Stages
+======
+
+=================  ======================  =================================================================
+stage              database                content
+=================  ======================  =================================================================
+synthesis          1_synth                 Yosys with the slang front end, mapped at SS
+floorplan          2_floorplan             outline from the netlist, macros and pins, scan flops, taps, grid
+placement          3_place                 global placement, scan stitching by domain, repair, legalization
+clock tree         4_1_cts                 trunk, trees, SRAM clock pins, root balancing, setup repair
+hold               4_2_pclk to 4_cts       APB tree balancing in shift, hold repair by mode and corner
+global route       5_1_grt                 global route, setup repair
+detailed route     5_route                 detailed route and filler cells
+ECO                5_4_eco                 hold and setup repair on the routed database, incremental route
+final              6_final                 fill, report, GDS, netlist
+=================  ======================  =================================================================
+
+Constraints
+===========
+
+The flow reads the sign-off constraints themselves.
+Every stage from synthesis to the final report loads ``constraints/func.sdc``, and the hold sessions of the clock tree stage and the ECO stage load ``constraints/shift.sdc`` as well.
+No separate flow SDC exists, and the differences below are made by the scripts at run time.
+
+===============================  ================================================================================
+difference                       reason
+===============================  ================================================================================
+generated clocks deleted         The tree builder's latency balancing finds no clk_in path behind a generated
+during the tree build            clock and would delay the divider gates by a whole register tree.
+                                 ``flow/cts_pre.tcl`` deletes clk_div2 and clk_div4, and ``flow/cts_post.tcl``
+                                 reads func.sdc again once the tree stands.
+ideal clocks before the tree     The port delays refer to a register near the mean clock arrival, which exists
+                                 only once the tree is built (``::clock_tree_built``).
+test_mode free in the shift      OpenSTA passes no rising edge through an ICG whose SE is held at 1, so under
+sessions                         shift.sdc the 3,276 clock pins of the divided domains and the SRAMs carry no
+                                 clock. The shift sessions remove the case analysis on test_mode and cut its own
+                                 paths, which end at the two divider gates and the APB clock mux.
+===============================  ================================================================================
+
+With test_mode freed, the gates pass every clk_in edge as they do in shift, and the APB clock mux passes clk_in, because shift.sdc creates no pclk.
+Each shift session stops with an error if any register or SRAM clock pin is left without a rising clock.
+
+The shift sessions cannot see the following, which sign-off times on its own.
+
+- The transitions of test_mode and scan_en, which are held constant in both modes.
+- The capture cycle at the shift clock with test_mode at 1 and scan_en at 0, which is no mode of the block.
+- Hold against func setup: a buffer added for shift is checked against func setup only by the stage report that follows and by the setup repair at global route.
+
+Clock tree
+==========
+
+``flow/cts_pre.tcl`` places a trunk of BUFx12 buffers from the north-east clk_in pin to the root at the centre of the logic band, puts the root buffer, both divider gates and the APB clock mux there, and takes the SRAM clock pins off their nets.
+The tree builder then builds four trees, one below each of the root nets ``clk_in_leaves``, ``clk_div2``, ``clk_div4`` and ``pclk_int``.
+Its obstruction-aware mode is turned off, because it moved branch buffers that fell over a macro back towards the root, up to 130 um from their leaves in the channels between the SRAMs.
+Legalization instead puts such a buffer into the nearest channel row.
+
+``flow/cts_post.tcl`` hangs each SRAM clock pin on the nearest leaf net of its clock, pads the earlier trees of the clk_in family at their roots until their mean arrivals agree at SS, and repairs setup with both corners loaded.
+
+Hold
+====
+
+Hold is repaired in sessions that load one corner and one mode each, because with both corners loaded a divided clock takes the slow corner's latency up to its gate at the fast corner too.
+
+=========================  ======  ======  ================================================================
+session                    corner  mode    work
+=========================  ======  ======  ================================================================
+4_2_pclk                   SS      shift   pad the APB clock mux output to the clk_in family's mean arrival
+4_3_hold_func              FF      func    hold repair
+4_4_hold_shift_ff          FF      shift   hold repair
+4_5_hold_shift_ss          SS      shift   hold repair, written as 4_cts
+=========================  ======  ======  ================================================================
+
+In shift the APB clock mux passes clk_in, and the APB registers' small tree would reach them about 120 ps before the clk_in trees reach theirs.
+The mux output is therefore padded with tree buffers until the two means agree within half a pad.
+In func pclk is asynchronous to the clk_in family, so the padding costs only APB clock latency.
+
+The hold margin of the flow is ``HOLD_SLACK_MARGIN`` in ``flow/config.mk``.
+The repair after global route is for setup only, because it runs with both corners loaded (``flow/grt_pre.tcl``).
