@@ -427,6 +427,7 @@ The macros are 84 um (256x128) and 42 um (256x64) tall, with all pins on one edg
 All 12 sit in one row along the south edge.
 From west to east there are four edge-store pairs, each pairing A(k) and B(k) with their pin edges facing a shared channel (A mirrored), and then the TIE store as two stacks of two macros facing each other across a channel.
 A(k) and B(k) hold the same 128-bit slice of a row, so one write bus feeds both, and the read mux and hold buffers of each pair sit in its channel.
+The two macros of a TIE stack stand 0.096 um (two M4 pitches) apart, because the lowest pin of the upper macro lies 48 nm above its edge and a wire onto it breaks the M4 spacing to the lower macro's obstruction when the two abut.
 
 Logic band and pins
 -------------------

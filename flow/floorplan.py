@@ -19,6 +19,11 @@ CHANNEL = 9.0
 HALO = 1.5
 BACK_GAP = 2 * HALO
 
+# The lower macro of a TIE stack obstructs M4 over its whole box, and rd_out[0] of the macro above lies 48 nm
+# over its own bottom edge, short of the 72 nm that M4 wants from wide metal. Two M4 pitches between them clear
+# every M4 shape of the upper macro and keep its pins on the tracks.
+STACK_GAP = 0.096
+
 EDGE_MACRO = "fakeram_256x128"
 TIE_MACRO = "fakeram_256x64"
 
@@ -81,10 +86,10 @@ def row_layout(block, pairs, ties):
         places.append((pairs[k]["b"], x, 0.0, "R0"))
         x += edge_width + BACK_GAP
     places.append((ties[0], x, 0.0, "MY"))
-    places.append((ties[1], x, tie_height, "MY"))
+    places.append((ties[1], x, tie_height + STACK_GAP, "MY"))
     x += tie_width + CHANNEL
     places.append((ties[2], x, 0.0, "R0"))
-    places.append((ties[3], x, tie_height, "R0"))
+    places.append((ties[3], x, tie_height + STACK_GAP, "R0"))
     x += tie_width + HALO
     return places, x
 

@@ -42,8 +42,8 @@ mutate() {
 }
 
 # floorplan and scan targets
-for pair in macro_rotated:macros pin_side:pins cell_in_halo:keepouts chain_broken:chains chain_clock_mixed:chains \
-        chain_uneven:chains; do
+for pair in macro_rotated:macros tie_stack_abutted:macros pin_side:pins cell_in_halo:keepouts chain_broken:chains \
+        chain_clock_mixed:chains chain_uneven:chains; do
     name=${pair%%:*}
     mutate "$name"
     expect "$name" "${pair##*:}" "$(floorplan_check --odb "$build/$name.odb" --settings "$settings" \

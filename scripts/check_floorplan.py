@@ -11,6 +11,7 @@ UTILIZATION_BAND = 0.01
 PLACED_BAND = (0.50, 0.65)
 ASPECT = 1.6
 CHANNEL_RANGE = (6.0, 10.0)
+STACK_GAP = 0.096
 CHAINS = 16
 SITE_WIDTH = 0.054
 REPEATERS = re.compile(r"^(BUF|INV|HB)")
@@ -102,9 +103,13 @@ def check_macros(block, pairs, ties):
             fail("macros", "the macro row is not in order from west to east")
     for low, high in ((ties[0], ties[1]), (ties[2], ties[3])):
         lower, upper = box_um(block, low.getBBox()), box_um(block, high.getBBox())
-        if abs(upper[1] - lower[3]) > 1e-3 or abs(upper[0] - lower[0]) > 1e-3:
-            fail("macros", f"{plain(high.getName())} does not stand on {plain(low.getName())}")
-    passed("macros", "12 macros in one south row, A(k) and the west TIE stack MY, the rest R0")
+        if abs(upper[0] - lower[0]) > 1e-3:
+            fail("macros", f"{plain(high.getName())} is not above {plain(low.getName())}")
+        elif abs(upper[1] - lower[3] - STACK_GAP) > 1e-3:
+            fail("macros", f"{plain(high.getName())} stands {upper[1] - lower[3]:.3f} um above "
+                 f"{plain(low.getName())}, planned {STACK_GAP} um")
+    passed("macros", f"12 macros in one south row, A(k) and the west TIE stack MY, the rest R0, "
+           f"{STACK_GAP} um within each TIE stack")
 
 
 def check_keepouts(block, pairs, ties, halo):
