@@ -28,6 +28,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
 
+# Register arrays are mapped to flops before synthesis, so that their flops keep the RTL's names and
+# the netlist can be compared with the RTL register by register.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_registers.tcl
+
 # timing corners for the flow's repair
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)

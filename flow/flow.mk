@@ -36,7 +36,8 @@ endef
 SYNTH_SETTINGS = sed '/^\# timing corners/,$$$$d' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
 STAGE_SETTINGS = cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc,$(SYNTH_SETTINGS)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/flow/synth_registers.tcl,\
+	$(SYNTH_SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 	$(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pdn.tcl,\
 	$(STAGE_SETTINGS),$(FLOW_RESULTS)/1_synth.odb))
