@@ -27,3 +27,4 @@ signoff: final
 	bash scripts/signoff.sh $(SIGNOFF_FLAGS)
 
 include flow/flow.mk
+include flow/views.mk

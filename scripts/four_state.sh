@@ -1,8 +1,27 @@
 #!/usr/bin/env bash
-# usage: four_state.sh rtl | NETLIST | ODB, with FOUR_STATE_DIR naming the folder for the runs
+# usage: four_state.sh rtl | NETLIST | ODB | cases, with FOUR_STATE_DIR naming the folder for the runs;
+# FOUR_STATE_SED names a sed script applied to the RTL, and cases runs every bad input under tests/cases/flow
 set -uo pipefail
 project=$(cd "$(dirname "$0")/.." && pwd)
 target=${1:-}
+
+# bad inputs
+# Each case edits the divider in the RTL and must fail on the divided clocks.
+if [[ $target == cases ]]; then
+    status=0
+    for edit in "$project"/tests/cases/flow/four_state_*.sed; do
+        name=$(basename "$edit" .sed)
+        output=$(FOUR_STATE_SED=$edit FOUR_STATE_NAME=$name "$0" rtl 2>&1)
+        if grep -q "^four_state rtl: FAIL" <<<"$output" && grep -q "^four-state: at .*clk_div" <<<"$output"; then
+            echo "case $name: fails as expected: $(grep -m1 '^four-state: at .*clk_div' <<<"$output")"
+        else
+            echo "case $name: did not fail on the divided clocks"
+            tail -5 <<<"$output"
+            status=1
+        fi
+    done
+    exit $status
+fi
 
 fail() {
     echo "four_state ${target:-?}: FAIL ($1)"
@@ -21,7 +40,7 @@ for file in "$project/tb/four_state_tb.sv" "${models[@]}"; do
 done
 
 if [[ $target == rtl ]]; then
-    name=rtl
+    name=${FOUR_STATE_NAME:-rtl}
 else
     [[ -f $target ]] || fail "missing $target"
     source_path=$(realpath "$target")
@@ -86,6 +105,17 @@ if [[ $target == rtl ]]; then
         [[ -f $project/$file ]] || fail "missing $file"
         sources+=("$project/$file")
     done
+    if [[ -n ${FOUR_STATE_SED:-} ]]; then
+        [[ -f $FOUR_STATE_SED ]] || fail "missing $FOUR_STATE_SED"
+        mkdir -p "$run/rtl"
+        edited=()
+        for file in "${sources[@]}"; do
+            sed -f "$FOUR_STATE_SED" "$file" > "$run/rtl/$(basename "$file")"
+            edited+=("$run/rtl/$(basename "$file")")
+        done
+        cat "${sources[@]}" | cmp -s - <(cat "${edited[@]}") && fail "$FOUR_STATE_SED changes no RTL line"
+        sources=("${edited[@]}")
+    fi
 else
     sources=("$netlist")
 fi

@@ -9,8 +9,7 @@ module four_state_tb;
   localparam int ACTED_CYCLES  = 16;
   localparam int SETTLE_CYCLES = 8;
   localparam int RUN_CYCLES    = 640;
-  localparam int MIN_DIV2      = RUN_CYCLES / 2 - 4;
-  localparam int MIN_DIV4      = RUN_CYCLES / 4 - 4;
+  localparam int MIN_CHECKED   = RUN_CYCLES;
   localparam int MAX_PRINTED   = 40;
 
   // ports
@@ -109,57 +108,89 @@ module four_state_tb;
   end
 
   // clocks
+  // Once per clk_in cycle, each divided clock has either risen in the time step of that cycle's clk_in
+  // edge or not at all. In reset every pulse passes. After reset, the first divided edge is the last
+  // one before the first clk_in edge that a gate holds back, and from there on clk_div2 rises at every
+  // 2nd and clk_div4 at every 4th clk_in edge, each clk_div4 edge with a clk_div2 edge.
+  localparam int RELEASE_CYCLES = 8;
+
   int div2_seen = 0;
   int div4_seen = 0;
-  int since_div2 = 0;
-  int since_div4 = 0;
+  int reset_pulses = 0;
+  int after_edges = 0;
+  int div2_after = 0;
+  int div4_after = 0;
+  int div2_last = -1;
+  int div4_last = -1;
+  int div2_first = -1;
+  int div4_first = -1;
+  realtime div2_first_time = -1.0;
+  realtime div4_first_time = -1.0;
   int div2_checked = 0;
   int div4_checked = 0;
-  int reset_pulses = 0;
+
+  task automatic follow(input string name, input int ratio, input bit rose, input realtime rise_time,
+                        inout int last, inout int first, inout realtime first_time, inout int checked);
+    int index;
+    index = after_edges - 1;
+    if (first < 0) begin
+      if (rose) begin
+        last = index;
+      end else if (last == index - 1 && last >= 0) begin
+        first = last;
+        first_time = rise_time;
+      end else begin
+        fail($sformatf("%s missed clk_in edge %0d after reset before dividing", name, index));
+      end
+      if (first < 0 && index >= RELEASE_CYCLES)
+        fail($sformatf("%s still passes every clk_in pulse %0d cycles after reset", name, index));
+    end
+    if (first >= 0) begin
+      if (rose && (index - first) % ratio != 0)
+        fail($sformatf("%s rose at clk_in edge %0d after reset, %0d edges after its first divided edge",
+                       name, index, index - first));
+      if (!rose && (index - first) % ratio == 0)
+        fail($sformatf("%s did not rise at clk_in edge %0d after reset, %0d edges after its first divided edge",
+                       name, index, index - first));
+      checked = checked + 1;
+    end
+  endtask
 
   always @(sample) begin
+    bit div2_rose;
+    bit div4_rose;
     if (acted) begin
-      since_div2 = since_div2 + 1;
-      since_div4 = since_div4 + 1;
+      div2_rose = div2_rises != div2_seen;
+      div4_rose = div4_rises != div4_seen;
 
       if ((^{clk_div2, clk_div4}) === 1'bx)
         fail($sformatf("divided clocks unknown: clk_div2=%b clk_div4=%b", clk_div2, clk_div4));
       if (clk_div2 !== 1'b0 || clk_div4 !== 1'b0)
         fail($sformatf("divided clock high while clk_in is low: clk_div2=%b clk_div4=%b", clk_div2, clk_div4));
+      if (div2_rises - div2_seen > 1)
+        fail($sformatf("clk_div2 rose %0d times in one clk_in cycle", div2_rises - div2_seen));
+      if (div4_rises - div4_seen > 1)
+        fail($sformatf("clk_div4 rose %0d times in one clk_in cycle", div4_rises - div4_seen));
+      if (div2_rose && div2_rise != clk_in_rise)
+        fail($sformatf("clk_div2 rose at %0.4f ns, not in the time step of clk_in (%0.4f ns)", div2_rise, clk_in_rise));
+      if (div4_rose && div4_rise != clk_in_rise)
+        fail($sformatf("clk_div4 rose at %0.4f ns, not in the time step of clk_in (%0.4f ns)", div4_rise, clk_in_rise));
+      if (div4_rose && !div2_rose)
+        fail($sformatf("clk_div4 rose at %0.4f ns without clk_div2", div4_rise));
 
-      if (div2_rises != div2_seen) begin
-        if (div2_rises - div2_seen > 1)
-          fail($sformatf("clk_div2 rose %0d times in one clk_in cycle", div2_rises - div2_seen));
-        if (div2_rise != clk_in_rise)
-          fail($sformatf("clk_div2 rose at %0.3f ns, not with clk_in (%0.3f ns)", div2_rise, clk_in_rise));
-        if (dividing) begin
-          if (since_div2 != 2)
-            fail($sformatf("clk_div2 rose %0d clk_in cycles after its last edge, not 2", since_div2));
-          div2_checked = div2_checked + 1;
-        end
-        since_div2 = 0;
-      end else if (in_reset) begin
-        fail("clk_div2 missed a clk_in pulse during reset");
-      end
-
-      if (div4_rises != div4_seen) begin
-        if (div4_rises - div4_seen > 1)
-          fail($sformatf("clk_div4 rose %0d times in one clk_in cycle", div4_rises - div4_seen));
-        if (div4_rise != clk_in_rise || div4_rise != div2_rise)
-          fail($sformatf("clk_div4 rose at %0.3f ns, not with clk_in and clk_div2 (%0.3f, %0.3f ns)",
-                         div4_rise, clk_in_rise, div2_rise));
-        if (dividing) begin
-          if (since_div4 != 4)
-            fail($sformatf("clk_div4 rose %0d clk_in cycles after its last edge, not 4", since_div4));
-          div4_checked = div4_checked + 1;
-        end
-        since_div4 = 0;
-      end else if (in_reset) begin
-        fail("clk_div4 missed a clk_in pulse during reset");
-      end
-
-      if (in_reset)
+      if (in_reset) begin
+        if (!div2_rose)
+          fail("clk_div2 missed a clk_in pulse during reset");
+        if (!div4_rose)
+          fail("clk_div4 missed a clk_in pulse during reset");
         reset_pulses = reset_pulses + 1;
+      end else begin
+        after_edges = after_edges + 1;
+        div2_after = div2_after + div2_rose;
+        div4_after = div4_after + div4_rose;
+        follow("clk_div2", 2, div2_rose, div2_rise, div2_last, div2_first, div2_first_time, div2_checked);
+        follow("clk_div4", 4, div4_rose, div4_rise, div4_last, div4_first, div4_first_time, div4_checked);
+      end
     end
     div2_seen = div2_rises;
     div4_seen = div4_rises;
@@ -220,6 +251,13 @@ module four_state_tb;
       end
     end
   end
+
+  function automatic int unknown_total();
+    int total = 0;
+    for (int i = 0; i < OUTPUTS; i++)
+      total = total + unknown_samples[i];
+    return total;
+  endfunction
 
   // apb read, driven and sampled on the falling edge of pclk
   int reads_done = 0;
@@ -284,17 +322,25 @@ module four_state_tb;
       fail($sformatf("%0d of 2 apb reads completed", reads_done));
     if (reset_pulses < RESET_CYCLES - ACTED_CYCLES - 2)
       fail($sformatf("only %0d clk_in cycles checked in reset", reset_pulses));
-    if (div2_checked < MIN_DIV2)
-      fail($sformatf("only %0d clk_div2 edges checked after reset, expected at least %0d", div2_checked, MIN_DIV2));
-    if (div4_checked < MIN_DIV4)
-      fail($sformatf("only %0d clk_div4 edges checked after reset, expected at least %0d", div4_checked, MIN_DIV4));
+    if (div2_first < 0 || div4_first < 0)
+      fail($sformatf("no divided edge after reset: clk_div2 from edge %0d, clk_div4 from edge %0d", div2_first, div4_first));
+    if (div2_checked < MIN_CHECKED || div4_checked < MIN_CHECKED)
+      fail($sformatf("only %0d and %0d clk_in edges checked against clk_div2 and clk_div4, expected at least %0d",
+                     div2_checked, div4_checked, MIN_CHECKED));
     for (int i = 0; i < OUTPUTS; i++)
       if (unknown_samples[i] != 0)
         fail($sformatf("%s X or Z in %0d of %0d samples, first at %0.3f ns, bits %b", output_name(i),
                        unknown_samples[i], samples, first_unknown[i], unknown_bits[i]));
 
-    $display("four-state: %0d clk_in cycles in reset with every pulse passed, %0d clk_div2 and %0d clk_div4 edges checked after reset",
-             reset_pulses, div2_checked, div4_checked);
+    $display("four-state: %0d clk_in cycles in reset, every pulse passed to both divided clocks", reset_pulses);
+    $display("four-state: clock     edges after reset  first divided edge            clk_in edges checked");
+    $display("four-state: clk_in    %17d  -                             -", after_edges);
+    $display("four-state: clk_div2  %17d  %8.4f ns, clk_in edge %4d  %20d", div2_after, div2_first_time,
+             div2_first, div2_checked);
+    $display("four-state: clk_div4  %17d  %8.4f ns, clk_in edge %4d  %20d", div4_after, div4_first_time,
+             div4_first, div4_checked);
+    $display("four-state: outputs   %0d checked (tie_tvalid, tie_tlast, tie_tkeep, apb_pready, apb_pslverr) in %0d samples, %0d unknown",
+             OUTPUTS, samples, unknown_total());
     if (fail_count == 0)
       $display("FOUR-STATE PASS");
     else

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# usage: views_cases.sh VIEWS_DIR BUILD_DIR, with the flow's make command in ORFS_RUN
+# Each case links the views into a folder of its own, spoils one of them and must fail on its item.
+set -uo pipefail
+views=$(realpath "$1")
+build=$2
+scripts=$(cd "$(dirname "$0")" && pwd)
+cases=$(cd "$scripts/../tests/cases/flow" && pwd)
+mkdir -p "$build"
+build=$(realpath "$build")
+passed=0
+failed=0
+
+prepare() {
+    local folder=$build/$1
+    rm -rf "$folder"
+    mkdir -p "$folder"
+    for file in "$views"/*; do
+        ln -s "$file" "$folder/$(basename "$file")"
+    done
+    echo "$folder"
+}
+
+expect() {
+    local name=$1 item=$2 output=$3
+    if grep -q "^FAIL $item:" <<<"$output"; then
+        echo "case $name: fails as expected: $(grep -m1 "^FAIL $item:" <<<"$output" | cut -c1-220)"
+        passed=$((passed + 1))
+    else
+        echo "case $name: did not fail on $item"
+        grep -E "^(PASS|FAIL)" <<<"$output" | head -5
+        failed=$((failed + 1))
+    fi
+}
+
+# an SDC line on a port that the block does not have
+folder=$(prepare views_unmatched)
+rm "$folder/dragontail_cdr_func_ss.sdc"
+cat "$views/dragontail_cdr_func_ss.sdc" "$cases/views_unmatched.sdc" > "$folder/dragontail_cdr_func_ss.sdc"
+expect views_unmatched func_ss "$("$scripts/views_check.sh" "$folder" "$folder/check" func_ss 2>&1)"
+
+# a net without its parasitics
+folder=$(prepare views_spef_cut)
+rm "$folder/dragontail_cdr_ss.spef"
+python3 "$cases/views_spef_cut.py" "$views/dragontail_cdr_ss.spef" "$folder/dragontail_cdr_ss.spef"
+expect views_spef_cut func_ss "$("$scripts/views_check.sh" "$folder" "$folder/check" func_ss 2>&1)"
+
+# a pin off its edge
+folder=$(prepare views_pin_inside)
+rm "$folder/dragontail_cdr.lef"
+python3 "$cases/views_pin_inside.py" "$views/dragontail_cdr.lef" "$folder/dragontail_cdr.lef"
+expect views_pin_inside lef "$("$scripts/views_check.sh" "$folder" "$folder/check" lef 2>&1)"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
