@@ -185,19 +185,23 @@ clock-report:
 
 
 # crossing skew
-# Arrival difference at every crossing register pair of the clk_in family, at SS and FF, from the clock
-# report's pairs. The per-pair table and the summary go next to the clock reports.
-.PHONY: crossing-skew
+# every crossing pair's clock arrival difference at SS and FF, from the clock reports of the same database
+CROSSING_SKEW_ARGS = --slow-report $(FLOW_REPORTS)/clock_report_slow.txt \
+	--slow-pairs $(FLOW_REPORTS)/clock_report_slow_pairs.tsv --fast-report $(FLOW_REPORTS)/clock_report_fast.txt \
+	--fast-pairs $(FLOW_REPORTS)/clock_report_fast_pairs.tsv --table $(FLOW_REPORTS)/crossing_skew.tsv \
+	--summary $(FLOW_REPORTS)/crossing_skew_summary.txt
+
+.PHONY: crossing-skew crossing-summary
 crossing-skew:
 	rm -f $(FLOW_REPORTS)/clock_report_slow.txt $(FLOW_REPORTS)/clock_report_fast.txt \
-		$(FLOW_REPORTS)/clock_report_slow_pairs.tsv $(FLOW_REPORTS)/clock_report_fast_pairs.tsv \
-		$(FLOW_REPORTS)/crossing_skew.tsv $(FLOW_REPORTS)/crossing_skew_summary.txt
+		$(FLOW_REPORTS)/clock_report_slow_pairs.tsv $(FLOW_REPORTS)/clock_report_fast_pairs.tsv
 	-$(call clock_report_run,slow)
 	-$(call clock_report_run,fast)
-	python3 $(PROJECT_DIR)/scripts/crossing_skew.py \
-		--slow-report $(FLOW_REPORTS)/clock_report_slow.txt --slow-pairs $(FLOW_REPORTS)/clock_report_slow_pairs.tsv \
-		--fast-report $(FLOW_REPORTS)/clock_report_fast.txt --fast-pairs $(FLOW_REPORTS)/clock_report_fast_pairs.tsv \
-		--table $(FLOW_REPORTS)/crossing_skew.tsv --summary $(FLOW_REPORTS)/crossing_skew_summary.txt
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk crossing-summary PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD)
+
+crossing-summary:
+	rm -f $(FLOW_REPORTS)/crossing_skew.tsv $(FLOW_REPORTS)/crossing_skew_summary.txt
+	python3 $(PROJECT_DIR)/scripts/crossing_skew.py $(CROSSING_SKEW_ARGS)
 
 # placed timing and picture
 # Timing is that of sign-off's func mode, at SS for setup and at FF for hold, with ideal clocks.

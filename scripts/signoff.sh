@@ -36,6 +36,7 @@ signoff_run() {
 
 step "sign-off, both modes at both corners" signoff_run "$@"
 step "clock report at SS and FF" make --no-print-directory clock-report
+step "clock arrival difference at every crossing pair" make --no-print-directory crossing-summary
 step "SLVT share, utilization and instance count" make --no-print-directory check-final
 step "four-state simulation of the final netlist" scripts/four_state.sh "$results/6_final.v"
 step "four-state simulation of the RTL" scripts/four_state.sh rtl
