@@ -81,5 +81,16 @@ In shift the APB clock mux passes clk_in, and the APB registers' small tree woul
 The mux output is therefore padded with tree buffers until the two means agree within half a pad.
 In func pclk is asynchronous to the clk_in family, so the padding costs only APB clock latency.
 
-The hold margin of the flow is ``HOLD_SLACK_MARGIN`` in ``flow/config.mk``.
+The hold margin of the flow is ``HOLD_SLACK_MARGIN`` in ``flow/config.mk`` (10 ps).
+The SRAM clock pins carry 20 ps more hold uncertainty in these sessions, because hold at the SRAM address inputs lost up to 31.5 ps from the placement estimate to extraction in r08.
+
+ECO
+===
+
+``flow/eco.mk`` repairs the routed database under the sign-off constraints with extracted parasitics, one corner and one mode a session (``flow/eco_repair.tcl``): hold in func at FF, hold in shift at FF and SS, and func setup at SS by sizing alone.
+The sessions load what sign-off loads, including the derates.
+Each session locks every cell it did not add or resize, legalizes the rest, and clears the wires of every net on a changed cell.
+``flow/eco_route.tcl`` then removes the filler cells, routes the changed nets globally and in detail, and puts the fillers back.
+When no session changed a cell, the routed database passes through unchanged.
+The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the figures of each session before and after and every cell added or resized.
 The repair after global route is for setup only, because it runs with both corners loaded (``flow/grt_pre.tcl``).

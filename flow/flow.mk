@@ -92,8 +92,8 @@ $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call content_stamp,route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_1_grt.odb))
-$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-	$(PROJECT_DIR)/flow/final_pre.tcl $(PROJECT_DIR)/flow/final_names.tcl,$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call content_stamp,final,$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc \
+	$(PROJECT_DIR)/flow/final_pre.tcl $(PROJECT_DIR)/flow/final_names.tcl,$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_4_eco.odb))
 
 .PHONY: cts grt route final layout-picture cts-report grt-report route-report
 
@@ -129,11 +129,17 @@ route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/route.sha
 	$(call flow_time,detailed route and fill) $(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+include $(PROJECT_DIR)/flow/eco.mk
+
 # final database, netlist and GDS
 final: $(FLOW_RESULTS)/6_final.gds
 
+# The platform has no density fill, so the flow's own fill step would only copy 5_route.odb. The ECO
+# stage's database takes its place.
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/final.sha
-	$(call flow_time,final report and GDS) $(ORFS_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/6_1_fill.sdc
+	$(call flow_time,final report and GDS) $(ORFS_LAYOUT) do-6_final.sdc do-6_report do-gds
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/final_names.tcl RUN_LOG_NAME_STEM=6_names \
 		FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_VERILOG=$(FLOW_RESULTS)/6_final.v
 	grep -q "FLW-0940" $(FLOW_BUILD)/logs/asap7/dragontail_cdr/base/6_names.log

@@ -27,6 +27,17 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
+# SRAM inputs
+# From the placement estimate to extraction, hold at the SRAM address inputs lost up to 31.5 ps in r08
+# (-11.5 ps at sign-off after a 20 ps margin), so their clock pins carry 20 ps more hold uncertainty here.
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend sram_clock_pins $pin
+    }
+}
+set_clock_uncertainty -hold 28 $sram_clock_pins
+
 # every register and SRAM must be clocked, or its paths are not repaired
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
