@@ -25,23 +25,28 @@ final              6_final                 fill, report, GDS, netlist
 Constraints
 ===========
 
-The flow reads the sign-off constraints themselves.
-Every stage from synthesis to the final report loads ``constraints/func.sdc``, and the hold sessions of the clock tree stage and the ECO stage load ``constraints/shift.sdc`` as well.
-No separate flow SDC exists, and the differences below are made by the scripts at run time.
+The flow's stages read ``constraints/flow.sdc``, which sources ``constraints/func.sdc`` and adds one line, and the shift hold sessions read ``constraints/shift.sdc``.
+The stage reports and the ECO stage read the sign-off constraints themselves.
+The other differences are made by the scripts at run time.
 
 ===============================  ================================================================================
 difference                       reason
 ===============================  ================================================================================
+APB clock mux's clk_in arc       OpenSTA keeps the arc from B1 to Y of the and-or mux live with test_mode at 0,
+disabled (flow.sdc)              because the output still follows pclk, so clk_in reaches the 311 APB registers
+                                 as a second clock. The placer, the tree builder and repair would time them at
+                                 the clk_in period. In func the mux passes pclk alone.
 generated clocks deleted         The tree builder's latency balancing finds no clk_in path behind a generated
 during the tree build            clock and would delay the divider gates by a whole register tree.
                                  ``flow/cts_pre.tcl`` deletes clk_div2 and clk_div4, and ``flow/cts_post.tcl``
-                                 reads func.sdc again once the tree stands.
+                                 reads the constraints again once the tree stands.
 ideal clocks before the tree     The port delays refer to a register near the mean clock arrival, which exists
                                  only once the tree is built (``::clock_tree_built``).
 test_mode free in the shift      OpenSTA passes no rising edge through an ICG whose SE is held at 1, so under
 sessions                         shift.sdc the 3,276 clock pins of the divided domains and the SRAMs carry no
                                  clock. The shift sessions remove the case analysis on test_mode and cut its own
                                  paths, which end at the two divider gates and the APB clock mux.
+SRAM hold uncertainty            The hold sessions add 20 ps of hold uncertainty at the SRAM clock pins (see Hold).
 ===============================  ================================================================================
 
 With test_mode freed, the gates pass every clk_in edge as they do in shift, and the APB clock mux passes clk_in, because shift.sdc creates no pclk.
@@ -72,7 +77,7 @@ Hold is repaired in sessions that load one corner and one mode each, because wit
 session                    corner  mode    work
 =========================  ======  ======  ================================================================
 4_2_pclk                   SS      shift   pad the APB clock mux output to the clk_in family's mean arrival
-4_3_hold_func              FF      func    hold repair
+4_3_hold_func              FF      func    hold repair (flow.sdc)
 4_4_hold_shift_ff          FF      shift   hold repair
 4_5_hold_shift_ss          SS      shift   hold repair, written as 4_cts
 =========================  ======  ======  ================================================================

@@ -9,8 +9,8 @@ export PROJECT_DIR
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = CROSSINGS_PER_WORD 6
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.9
 
 # sram macros

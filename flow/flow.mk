@@ -36,7 +36,8 @@ endef
 SYNTH_SETTINGS = sed '/^\# timing corners/,$$$$d' $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
 STAGE_SETTINGS = cat $(FLOW_CONFIG); echo '$(FLOW_DONT_USE)'
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/flow/synth_registers.tcl,\
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(PROJECT_DIR)/constraints/flow.sdc $(PROJECT_DIR)/constraints/func.sdc \
+	$(PROJECT_DIR)/flow/synth_registers.tcl,\
 	$(SYNTH_SETTINGS)))
 $(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
 	$(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pdn.tcl,\
@@ -85,7 +86,8 @@ ORFS_LAYOUT = $(ORFS) DESIGN_CONFIG=$(LAYOUT_CONFIG)
 LAYOUT_SETTINGS = cat $(FLOW_CONFIG) $(LAYOUT_CONFIG); echo '$(FLOW_DONT_USE)'
 
 $(eval $(call content_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
-	$(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/flow/cts_pre.tcl \
+	$(PROJECT_DIR)/constraints/flow.sdc $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
+	$(PROJECT_DIR)/flow/cts_pre.tcl \
 	$(PROJECT_DIR)/flow/cts_post.tcl $(PROJECT_DIR)/flow/clock_tree.tcl $(PROJECT_DIR)/flow/hold_repair.tcl,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call content_stamp,grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(PROJECT_DIR)/flow/grt_pre.tcl,\
@@ -111,7 +113,7 @@ $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc &: $(FLOW_STAMPS)/cts.sha
 	$(call flow_time,clock tree and setup repair) $(ORFS_LAYOUT) do-4_1_cts
 	rm -f $(FLOW_RESULTS)/4_cts.odb
 	$(call hold_run,4_2_pclk,4_1_cts,4_2_pclk,slow,shift,1)
-	$(call hold_run,4_3_hold_func,4_2_pclk,4_3_hold_func,fast,func,0)
+	$(call hold_run,4_3_hold_func,4_2_pclk,4_3_hold_func,fast,flow,0)
 	$(call hold_run,4_4_hold_shift_ff,4_3_hold_func,4_4_hold_shift_ff,fast,shift,0)
 	$(call hold_run,4_5_hold_shift_ss,4_4_hold_shift_ff,4_cts,slow,shift,0)
 	test -s $(FLOW_RESULTS)/4_cts.odb
@@ -253,7 +255,7 @@ ci-place: NUM_CORES = 8
 ci-place: CHECK_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
-		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/func.sdc
+		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc
 	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk check-floorplan CHECK_DB=$(CHECK_DB) NUM_CORES=8 \
 		PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) RTL_FILES='$(RTL_FILES)'
 	cd $(PROJECT_DIR) && signoff run signoff/dragontail_cdr.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb \

@@ -68,9 +68,9 @@ expect limits_few_cells utilization "$(final_check --odb "$odb" --outline "$outl
 
 # constraints, macros and supplies
 mutate macro_overlap
-expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/func.sdc")"
+expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/flow.sdc")"
 mutate supply_open
-expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/func.sdc")"
+expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/flow.sdc")"
 expect unmatched_constraint sdc "$(place_check "$odb" "$cases/unmatched_constraint.sdc")"
 expect unconstrained_outputs unconstrained "$(place_check "$odb" "$cases/unconstrained_outputs.sdc")"
 
