@@ -33,8 +33,8 @@ estimate_parasitics -placement
 
 # root balancing
 # The three trees of the clk_in family are built apart, so the earlier ones are padded at their roots
-# with the tree's own buffer until the mean arrivals at the registers agree within half a pad. The
-# means are taken at the slow corner, whose arrivals the session reports as the latest.
+# with the tree's own buffer until their mean arrivals at the registers lie within half a pad of the
+# latest. The means are taken at the slow corner, whose arrivals the session reports as the latest.
 # all_registers -clock also returns the registers of clocks generated from the one named, so each
 # register clock pin is sorted by the clocks that reach it
 proc mean_clock_arrivals {} {
@@ -71,23 +71,36 @@ proc mean_clock_arrivals {} {
 
 set root_of [dict create clk_in [lindex $::clock_root_nets 0] clk_div2 [lindex $::clock_root_nets 1] \
     clk_div4 [lindex $::clock_root_nets 2]]
+
+# The latest tree of the first reading is the target and is never padded, or a pad longer than twice the
+# tolerance sends the trees past each other round after round (r10 first attempt: 12 rounds, 100 ps of
+# extra insertion). A pad's delay is measured on the first one placed.
+set means [mean_clock_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $means]]
 set pad_step 15.0
+set measured 0
 for {set round 0} {$round < 12} {incr round} {
-    set means [mean_clock_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
     utl::info FLW 933 "cts_post: balancing round $round, mean arrivals (ps) [dict map {clock mean} $means {format %.1f $mean}]"
-    set padded 0
+    set padded {}
     dict for {clock mean} $means {
-        if {$latest - $mean > $pad_step / 2} {
+        if {$target - $mean > $pad_step / 2} {
             pad_clock_root [dict get $root_of $clock] $round
-            incr padded
+            lappend padded $clock
         }
     }
-    if {!$padded} {
+    if {![llength $padded]} {
         break
     }
     global_connect
     estimate_parasitics -placement
+    set previous $means
+    set means [mean_clock_arrivals]
+    if {!$measured} {
+        set clock [lindex $padded 0]
+        set pad_step [expr {max(5.0, [dict get $means $clock] - [dict get $previous $clock])}]
+        set measured 1
+        utl::info FLW 934 [format "cts_post: one pad adds %.1f ps" $pad_step]
+    }
 }
 
 # setup at both corners
