@@ -18,7 +18,7 @@ clock tree         4_1_cts                 trunk, trees, SRAM clock pins, root b
 hold               4_2_pclk to 4_cts       APB tree balancing in shift, hold repair by mode and corner
 global route       5_1_grt                 global route, setup repair
 detailed route     5_route                 detailed route and filler cells
-ECO                5_4_eco                 hold and setup repair on the routed database, incremental route
+ECO                5_4_eco                 timing of the routed database by mode and corner, setup by Vt swaps
 final              6_final                 fill, report, GDS, netlist
 =================  ======================  =================================================================
 
@@ -92,10 +92,12 @@ The SRAM clock pins carry 20 ps more hold uncertainty in these sessions, because
 ECO
 ===
 
-``flow/eco.mk`` repairs the routed database under the sign-off constraints with extracted parasitics, one corner and one mode a session (``flow/eco_repair.tcl``): hold in func at FF, hold in shift at FF and SS, and func setup at SS by sizing alone.
-The sessions load what sign-off loads, including the derates.
-Each session locks every cell it did not add or resize, legalizes the rest, and clears the wires of every net on a changed cell.
-``flow/eco_route.tcl`` then removes the filler cells, routes the changed nets globally and in detail, and puts the fillers back.
-When no session changed a cell, the routed database passes through unchanged.
-The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the figures of each session before and after and every cell added or resized.
-The repair after global route is for setup only, because it runs with both corners loaded (``flow/grt_pre.tcl``).
+``flow/eco.mk`` reads the routed database under the sign-off constraints with extracted parasitics, one corner and one mode a session (``flow/eco_repair.tcl``).
+The sessions load what sign-off loads, including the derates and the clock-gate views without their enable conditions.
+The sessions in func and shift at FF and in shift at SS report hold and setup, and the last session mends func setup at SS.
+Its repair swaps cells to their twins of another threshold voltage only, which share footprint and pins, so the routing stands as it is and no incremental route is needed.
+The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the figures of each session before and after and every cell swapped.
+
+Hold is not repaired here.
+Hold buffers added on the routed database need an incremental route, and the one tried on r09 did not converge (575,979 violations at 30% of the first pass of the detailed router, after an incremental global route of the changed nets).
+The flow's hold margins before routing are set so that hold holds after extraction instead.

@@ -1,6 +1,6 @@
 # timing repair on the routed database, one corner a session
 # Arguments come from the environment: ECO_IN, ECO_OUT, ECO_CORNER (slow or fast), ECO_MODE (func or
-# shift), ECO_REPAIR (hold, setup or none), the margins, ECO_RECORD, ECO_CELLS and ECO_LIBERTY.
+# shift), ECO_REPAIR (setup or none), ECO_SETUP_MARGIN, ECO_RECORD and ECO_LIBERTY.
 set corner $::env(ECO_CORNER)
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
@@ -53,18 +53,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics
-# Extraction reaches the timer only through a SPEF file. The placement estimate comes first, so that
-# repair estimates the nets it changes. Nets that an earlier session changed have no wires, and
-# extraction gives them pin loads only.
+# Extraction reaches the timer only through a SPEF file.
 set spef [file rootname $::env(ECO_OUT)].spef
-proc parasitics {} {
-    estimate_parasitics -placement
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::spef
-    read_spef $::spef
-}
 define_process_corner -ext_model_index 0 X
-parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef $spef
 
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
@@ -109,118 +103,41 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Setup is mended by sizing alone, so that no net is split and no hold buffer goes. Hold in the same
-# mode is reported after it.
-if {$repair eq "hold"} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
-} elseif {$repair eq "setup"} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
-        -skip_buffer_removal -skip_pin_swap -skip_size_down -verbose
-}
-
-# leftovers
-# repair_timing can give up on a few hold endpoints. Each gets a delay buffer of its own ahead of its
-# pin, repeated while the slack improves.
-if {$repair eq "hold"} {
-    for {set round 1} {$round <= 4} {incr round} {
-        set ends [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-            -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]]
-        set pins {}
-        foreach end $ends {
-            set pin [[$end path] pin]
-            if {[$pin is_top_level_port]} {
-                continue
-            }
-            lappend pins [get_full_name $pin]
-        }
-        if {![llength $pins]} {
-            break
-        }
-        set number 0
-        foreach pin [lsort -unique $pins] {
-            set name eco_hold_${round}_[incr number]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name $name \
-                -net_name ${name}_net
-        }
-        puts "leftover round $round: [llength $pins] pins"
-    }
+# Only threshold-voltage swaps are made. An ASAP7 cell and its twin of another threshold voltage share
+# footprint and pins, so the routing stands as it is. An incremental route of added hold buffers did not
+# converge (r09: 575,979 violations at 30% of the first pass), so hold is reported here and not repaired.
+# A swap marks its nets dirty for the global router, which crashes (signal 11 in addDirtyNet) unless it
+# has routed in the session, so the nets are routed globally first. Their wires and parasitics stand.
+if {$repair eq "setup"} {
+    source $::env(FASTROUTE_TCL)
+    global_route
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 }
 
 # changed cells
-set added {}
-set resized {}
+set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {![dict exists $masters $name]} {
-        lappend added $name $master
-    } elseif {[dict get $masters $name] ne $master} {
-        lappend resized $name [dict get $masters $name] $master
+        error "eco_repair: $name was added, but only swaps are allowed"
+    }
+    if {[dict get $masters $name] ne $master} {
+        lappend swapped $name [dict get $masters $name] $master
     }
 }
-
-# legalisation
-# Fillers go until the route session puts them back. Unchanged cells are locked, so only new and
-# resized cells move.
-remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# wires of changed nets
-# Every net on a new or resized cell loses its wires, so that the route session reroutes it.
-set changed {}
-foreach {name master} $added {
-    lappend changed $name
-}
-foreach {name old new} $resized {
-    lappend changed $name
-}
-set cleared 0
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
+if {[dict size $masters] != [llength [$block getInsts]]} {
+    error "eco_repair: an instance was removed"
 }
 
-parasitics
 foreach line [figures after] {
     puts $record $line
 }
-puts $record "cells added [expr {[llength $added] / 2}], resized [expr {[llength $resized] / 3}], nets cleared $cleared"
-foreach {name master} $added {
-    puts $record "  added $name $master"
-}
-foreach {name old new} $resized {
-    puts $record "  resized $name $old -> $new"
+puts $record "cells swapped [expr {[llength $swapped] / 3}]"
+foreach {name old new} $swapped {
+    puts $record "  swapped $name $old -> $new"
 }
 puts $record "session time [expr {[clock seconds] - $start}] s"
 close $record
-
-set cells [open $::env(ECO_CELLS) a]
-foreach name $changed {
-    puts $cells $name
-}
-close $cells
 
 write_db $::env(ECO_OUT)
