@@ -17,6 +17,7 @@ r05  148829e  detailed placement  -4.4 / -4.8 ps      clk_div4 -16.2 ps  not rep
 r06  9cae758  global route        not read            clk_div4 -98.8 ps  repaired      0           not routed  8,336 hold buffers, two corners loaded
 r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-0060      not routed  not routed  48,349 standard cells, 6,783 um2 placed
 r08  3520bb1  GDS, sign-off       -8.0 / -8.3 ps      met                -11.5 ps      0           2 markers   58,361 standard cells, 7,636 um2
+r09  0e21d78  GDS, ECO trial      -14.4 / -22.6 ps    met                -4.7 ps       0           2 markers   52,866 standard cells on r08's placement
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -24,3 +25,6 @@ r02 placed the first N = 6 netlist, and r03 placed commit 644d244 from a clean c
 r04 is a trial of the tool's own clock trees and global route, which showed the hold buffers and tree targets to fix before detailed routing.
 r05 is the placement of the landing's RTL and flow, made from a clean clone after the CI command.
 r06 built the project's own trunk and root balancing on the r05 netlist and found the causes of the hold buffers.
+r07 was the first clean run of the frozen RTL and stopped in hold repair with both corners loaded (RSZ-0060).
+r08 was the first full pass from a clean checkout to GDS and sign-off.
+r09 took r08's placement through the new clock tree, the hold sessions by mode and corner and routing, and tried the ECO stage; its timing is read with extracted parasitics and the sign-off constraints by the ECO stage's sessions, not by sign-off.
