@@ -14,7 +14,7 @@ eco_session = $(call flow_time,eco $(1) $(2) $(3)) $(ORFS_LAYOUT) run \
 
 $(eval $(call content_stamp,eco,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
-	$(PROJECT_DIR)/flow/eco.mk $(PROJECT_DIR)/flow/eco_repair.tcl,\
+	$(PROJECT_DIR)/flow/eco.mk $(PROJECT_DIR)/flow/eco_repair.tcl $(PROJECT_DIR)/flow/eco_apply.tcl,\
 	$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_route.odb))
 
 .PHONY: eco
@@ -28,6 +28,8 @@ $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc &: $(FLOW_STAMPS)/eco.sh
 	$(call eco_session,fast,shift,none,$(ECO_WORK)/fast_func.odb)
 	$(call eco_session,slow,shift,none,$(ECO_WORK)/fast_shift.odb)
 	$(call eco_session,slow,func,setup,$(ECO_WORK)/slow_shift.odb)
-	cp $(ECO_WORK)/slow_func.odb $(FLOW_RESULTS)/5_4_eco.odb
+	$(call flow_time,eco swaps) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_apply.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_apply ECO_ROUTED=$(FLOW_RESULTS)/5_route.odb ECO_RECORD=$(ECO_RECORD) \
+		ECO_OUT=$(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco.sdc
 	cat $(ECO_RECORD)
