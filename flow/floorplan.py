@@ -24,6 +24,8 @@ BACK_GAP = 2 * HALO
 # every M4 shape of the upper macro and keep its pins on the tracks.
 STACK_GAP = 0.096
 
+FROZEN_CORE = (228.906, 141.480)
+
 EDGE_MACRO = "fakeram_256x128"
 TIE_MACRO = "fakeram_256x64"
 
@@ -140,6 +142,11 @@ def outline(synth_odb, out_dir):
         core_width = snap(row_width, SITE_WIDTH)
         core_height = snap((core_width + margin) / ASPECT - margin, ROW_HEIGHT)
 
+    # The outline was frozen with the RTL (228.906 x 141.480 um of core). A later netlist of slightly
+    # less area must not shrink it, since the die area is a goal of the layout.
+    rule_core = [core_width, core_height]
+    core_width, core_height = FROZEN_CORE
+
     die = [0.0, 0.0, core_width + margin, core_height + margin]
     core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height]
     free = core_width * core_height - blocked
@@ -154,6 +161,7 @@ def outline(synth_odb, out_dir):
         "channel_um": CHANNEL,
         "back_gap_um": BACK_GAP,
         "target_utilization": UTILIZATION,
+        "rule_core_um": [round(v, 3) for v in rule_core],
         "die_um": [round(v, 3) for v in die],
         "core_um": [round(v, 3) for v in core],
         "core_area_um2": round(core_width * core_height, 1),
