@@ -96,6 +96,7 @@ ECO
 The sessions load what sign-off loads, including the derates and the clock-gate views without their enable conditions.
 The sessions in func and shift at FF and in shift at SS report hold and setup, and the last session mends func setup at SS.
 Its repair swaps cells to their twins of another threshold voltage only, which share footprint and pins, so the routing stands as it is and no incremental route is needed.
+The sessions only decide, because extract_parasitics drops the detailed router's patch wires from the database it works on, and ``flow/eco_apply.tcl`` makes the recorded swaps on the routed database as written.
 The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the figures of each session before and after and every cell swapped.
 
 Hold is not repaired here.

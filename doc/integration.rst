@@ -4,7 +4,7 @@ dragontail-cdr integration manual
 
 dragontail-cdr is delivered as one flat hard block, ``dragontail_cdr``, of 233.226 x 145.800 um in ASAP7.
 An acquisition ASIC carries four of them, one for each input channel, each with its own ADC word, TIE stream and APB slave.
-Every figure below comes from run r08, the first full pass to GDS and sign-off, and names it.
+Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, or r10, the closure run.
 They will be replaced by those of the final run.
 
 Views
@@ -106,6 +106,7 @@ pclk       FF      63.9 to 71.4                      64.6 early, 75.7 late      
 =========  ======  ================================  =========================  =====================
 
 The divided clocks arrive at 317.5 ps (clk_div2) and 312.9 ps (clk_div4) at SS and 223.6 and 218.4 ps at FF, all r08.
+In r10 the mean arrivals at SS are 317.0 ps (clk_in), 330.4 ps (clk_div2), 321.6 ps (clk_div4) and 249.0 ps (pclk), and at FF 220.8, 226.8, 220.7 and 159.7 ps (clock report, extracted).
 The four engines are built from the same views, so their insertion is equal and the top balances them by delivering clk_in to the four ``clk_in`` pins with its own skew.
 A top register that exchanges data with an engine sees the engine's registers about 312 ps (SS) and 216 ps (FF) after the edge at the engine's ``clk_in`` pin.
 The difference between the corners, about 97 ps, can be matched only by a top tree of similar cells and wires, so a top register placed right at the pin is early by the whole insertion.
@@ -222,8 +223,9 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 6,606 flip-flops in all (r0
 The chains are assigned to ports by the position of their strips, so the clock of a given port index follows the placement (in r08 the pclk chain ends at ``scan_out[6]``, on an APB read-data register).
 The top can join the four engines' chains or bring them out separately; either way each engine's chains are clocked by its own ``clk_in`` pin.
 
-Shift timing is not clean in r08: hold misses by -68.9, -66.8 and -69.6 ps at SS, TT and FF on 95 to 122 endpoints, and output hold by up to -35.0 ps at FF on 27 to 30 APB read-data ports, because the APB registers' tree carries clk_in through the clock mux about 120 ps ahead of the clk_in tree.
-Until that is repaired the top must not rely on scan shift of these engines.
+Shift timing is met in r10 at SS, TT and FF, with hold at +7.3, +3.3 and +1.4 ps.
+In that layout, however, the scan_en net reaches the 6,607 SE pins unbuffered, with a transition of about 250 ns, so its scan shift is not usable at speed.
+The flow now buffers scan_en, which no run has built yet.
 
 Power
 =====
@@ -234,19 +236,19 @@ The top connects to them on M9 only, because M8 and M9 are obstructed over the b
 =====================================  ==================  =====================================
 figure                                 r08                 note
 =====================================  ==================  =====================================
-power at SS on the sign-off workload   92.9 mW             clk_in at 888.9 ps
+power at SS on the sign-off workload   92.9 mW             clk_in at 888.9 ps; r10 92.4 mW
 of which the 12 SRAM macros            76.7 mW             estimate, see below
 of which leakage                       2.8 mW
 of which clock network                 6.7 mW
 four engines                           371.4 mW
-static IR drop on each rail            1.54% (9.7 mV)      fed at the M9 pins, limit 3%
+static IR drop on each rail            1.54% (9.7 mV)      fed at the M9 pins, limit 3%; r10 1.62% (10.2 mV)
 =====================================  ==================  =====================================
 
 The SRAM figure is an estimate: the project's own 6 mW for each 256x128 and 3 mW for each 256x64 macro (specification, Power grid), added to the internal power of the typical-only SRAM view.
 
 The block's drop is computed with its M9 pins as ideal sources.
 Drops add along the supply path, so the 3% limit holds for the sum of the top's drop from the bumps to these pins and the block's own.
-With 1.54% used inside the block in r08, 1.46% (9.2 mV at 0.63 V) remains for the top's grid and bumps at each engine, at the block's 92.9 mW.
+With 1.62% used inside the block in r10, 1.38% (8.7 mV at 0.63 V) remains for the top's grid and bumps at each engine, at the block's 92.4 mW.
 
 Routing and keep-out
 ====================
@@ -288,4 +290,5 @@ The 12 SRAM macros have only a typical view.
 Timing at SS and FF uses it with a 10% derate instead of 5%, and the macros' clock-to-output is 218 ps in that view.
 No port path passes a macro, because every output comes from a register and every input feeds registers, so the port budgets and the timing models do not rest on the SRAM views.
 The block's internal closure does, and so does the power and the static drop, of which the macros are 83%.
-In r08 hold at FF misses by -11.5 ps at three macro address inputs, which rests on the same view.
+In r08 hold at FF missed by -11.5 ps at three macro address inputs, which rests on the same view.
+In r10 the flow gives the SRAM clock pins 20 ps more hold margin, and hold at FF is met with +2.6 ps.

@@ -3,8 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record here.
-runs/signoff.csv holds the main figures of r08 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08.
+runs/signoff.csv holds the main figures of r10 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08 and r10.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -18,6 +18,8 @@ r06  9cae758  global route        not read            clk_div4 -98.8 ps  repaire
 r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-0060      not routed  not routed  48,349 standard cells, 6,783 um2 placed
 r08  3520bb1  GDS, sign-off       -8.0 / -8.3 ps      met                -11.5 ps      0           2 markers   58,361 standard cells, 7,636 um2
 r09  0e21d78  GDS, ECO trial      -14.4 / -22.6 ps    met                -4.7 ps       0           2 markers   52,866 standard cells on r08's placement
+r10  de5481f  GDS, sign-off       +13.2 ps, met       met                +2.6 ps       0           0 (router)  54,275 standard cells, 7,319 um2
+r11  1f81569  final stage again   as r10             as r10             as r10        as r10      0           r10's layout, patch wires restored
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -28,3 +30,5 @@ r06 built the project's own trunk and root balancing on the r05 netlist and foun
 r07 was the first clean run of the frozen RTL and stopped in hold repair with both corners loaded (RSZ-0060).
 r08 was the first full pass from a clean checkout to GDS and sign-off.
 r09 took r08's placement through the new clock tree, the hold sessions by mode and corner and routing, and tried the ECO stage; its timing is read with extracted parasitics and the sign-off constraints by the ECO stage's sessions, not by sign-off.
+r10 was the closure run from a clean checkout: timing met in both modes at all three corners, with electrical, routing, drc, lvs and the die-area goal failing for the causes in its record.
+r11 took r10's routed database through the corrected ECO stage and the final stage, and ran sign-off's routing, drc and lvs checks on it.
