@@ -66,7 +66,14 @@ The tree builder then builds four trees, one below each of the root nets ``clk_i
 Its obstruction-aware mode is turned off, because it moved branch buffers that fell over a macro back towards the root, up to 130 um from their leaves in the channels between the SRAMs.
 Legalization instead puts such a buffer into the nearest channel row.
 
-``flow/cts_post.tcl`` hangs each SRAM clock pin on the nearest leaf net of its clock, pads the earlier trees of the clk_in family at their roots until their mean arrivals agree at SS, and repairs setup with both corners loaded.
+``flow/cts_post.tcl`` then does four things, at SS with the placement estimate:
+
+- Each SRAM clock pin gets a tree buffer of its own, fed from the input net of the nearest leaf buffer of its clock.
+  An SRAM clock pin is 25 fF, as much as some 40 register clock pins, and hung on a leaf net it slowed that leaf's buffer: in r10 the clk_div2 SRAMs were clocked up to 21 ps after the clk_div2 mean (extracted).
+  The buffer's size (BUFx12, BUFx16f or BUFx24) is the one that clocks the SRAM nearest to the mean arrival at the registers of that leaf; in r12 BUFx16f for 11 of the 12 SRAMs, which put them 0.3 to 2.5 ps from their leaf's registers, against 7.7 to 10.1 ps with a BUFx12.
+- The earlier trees of the clk_in family are padded at their roots with a tree buffer until their mean arrivals lie within half a pad (19 ps) of the latest.
+- The earlier trees are then slowed in finer steps: the root net's driver, the pads above it and the first tree buffers below the root go one at a time from the SLVT to the LVT flavour of the same footprint, each kept only if it brings the tree's mean nearer the latest. In r12 the clk_in root buffer took the family's means from 372.0, 381.5 and 380.6 ps to 382.0, 381.4 and 380.5 ps.
+- Setup is repaired with both corners loaded.
 
 Hold
 ====

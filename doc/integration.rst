@@ -19,8 +19,10 @@ file                                   content
 =====================================  ====================================================================
 ``dragontail_cdr.gds``                    layout, a copy of the final GDS
 ``dragontail_cdr.lef``                    abstract: outline, pins on their edges and layers, obstructions
-``dragontail_cdr_func_ss.lib``         timing model of mode ``func`` at SS (``write_timing_model``)
-``dragontail_cdr_func_ff.lib``         timing model of mode ``func`` at FF
+``dragontail_cdr_func_ss_max.lib``     late timing model of mode ``func`` at SS, for max (setup) analysis
+``dragontail_cdr_func_ss_min.lib``     early timing model of mode ``func`` at SS, for min (hold) analysis
+``dragontail_cdr_func_ff_max.lib``     late timing model of mode ``func`` at FF
+``dragontail_cdr_func_ff_min.lib``     early timing model of mode ``func`` at FF
 ``dragontail_cdr.v``                      final netlist without supply pins
 ``dragontail_cdr.pg.v``                   final netlist with supply pins
 ``dragontail_cdr_ss.spef``                parasitics for SS
@@ -60,7 +62,7 @@ target                 what it does
 - the SPEF annotates it, and no driver with a load is left without parasitics (in r08, 771 drivers have neither load nor wire: unread input ports, unused macro outputs and the clock tree's dummy loads),
 - each mode's SDC is read on the netlist without a warning, and its port slacks equal those of the mode's own SDC on the database within 1 ps,
 - the LEF is read beside the kit's technology, cell and SRAM LEF, its size is the die, every port has a pin on an edge on M1 to M7, VDD and VSS are on M9, and M1 to M7 are obstructed,
-- each timing model, instantiated in a wrapper with the port constraints of ``func``, gives port slacks within 5 ps of the block's own.
+- each timing model pair, the late one read with ``-max`` and the early one with ``-min`` and instantiated in a wrapper with the port constraints of ``func``, gives port slacks within 5 ps of the block's own with its derates.
 
 Outline and pins
 ================
@@ -261,9 +263,9 @@ The top must keep its own cells, blockages and wires clear of the pin spans list
 Timing models
 =============
 
-The Liberty views come from OpenSTA's ``write_timing_model`` on the extracted block, one corner a session, from the ``func`` constraints with no driving cell on the clock ports, because the tool would count that cell into every arc.
-``make views-check`` found them outside 5 ps of the block's own timing in r08.
-The table gives the model's port slack less the block's, over the 286 ports with a port delay in ``func`` other than the scan ports, so a positive figure is optimism in the model.
+The Liberty views start from OpenSTA's ``write_timing_model`` on the extracted block, one corner a session, from the ``func`` constraints with no driving cell on the clock ports, because the tool would count that cell into every arc.
+That raw model is not usable as written.
+The table gives its port slack less the block's, over the 286 ports with a port delay in ``func`` other than the scan ports, in r08, so a positive figure is optimism in the model.
 
 =======  =======  ===============  ===============  ===============  ===============
 corner   block    input setup      input hold       output setup     output hold
@@ -275,12 +277,23 @@ FF       nominal  -4.2 to -0.6     +0.7 to +4.1     -6.6 to -6.0     +12.0 to +1
 =======  =======  ===============  ===============  ===============  ===============
 
 Two causes show in these figures.
-The input arcs leave out the derates of the mode (5% on cells and nets, 10% on the SRAMs) and agree within 8 ps with the block timed without them.
+The arcs leave out the derates of the mode (5% on cells and nets, 10% on the SRAMs), and the input arcs agree within 8 ps with the block timed without them.
 Each output has one clock-to-output arc, which serves setup and hold alike, so output hold reads up to 56.4 ps high at SS.
-In ``func`` the scan ports reach chains of the divided clocks and of pclk, which the model relates to clk_in, so they are left out of the comparison and must not be timed from the model.
 
-Until the models agree, the engines are signed off at the top by flat timing, with the netlist, the SPEF and the written SDC of each corner, which ``make views-check`` shows to equal the block's own timing.
-A top that places and routes against the models must add the optimism above as margin on the engines' ports, at least 35 ps at SS and 21 ps at FF on inputs, and 57 ps at SS and 33 ps at FF on output hold.
+``make views`` therefore reads the raw model back in a wrapper under the model's constraints and shifts each port's arcs by the difference between the block's slack with its derates and the raw model's slack (``flow/model_calibrate.py``):
+
+- an input's setup and hold constraints, by its setup and its hold difference, in both models,
+- an output's clock-to-output delays, by its setup difference in the late model and by its hold difference in the early one.
+
+The late model is for max (setup) analysis and the early one for min (hold) analysis; in OpenSTA, ``read_liberty -max`` and ``read_liberty -min``.
+Either one alone is optimistic on the other side: the late model gives output hold up to 56 ps high at SS, the early one output setup up to the same.
+The shift is exact at the port constraints of the model's SDC (the written SDC of the corner, with its port loads and driving cells) and is carried unchanged to the other load points of an output's table, which no check has compared with the block.
+Clock ports keep their clock-tree arcs.
+In ``func`` the scan ports reach chains of the divided clocks and of pclk, which the model relates to clk_in, so they keep their raw arcs, are left out of the comparison and must not be timed from the model.
+The unused APB address bits 1:0 and data bits 31:24 reach no cell and have no arc.
+
+On r11's database the largest shift is 53.7 ps at SS and 31.9 ps at FF, on 271 ports, and ``make views-check`` then finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners.
+That comparison is made under the same constraints as the shifts, so it shows that the written files, read with ``-max`` and ``-min``, give the block's figures, and not that they hold at other port loads or input transitions.
 The Liberty area (the cells and macros, 21,391 um2) is not the outline.
 
 SRAM models

@@ -14,7 +14,8 @@ views_run = $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RU
 	> /dev/null
 
 VIEWS = $(addprefix $(VIEWS_DIR)/dragontail_cdr,.gds .lef .v .pg.v _ss.spef _ff.spef \
-	_func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc _func_ss.lib _func_ff.lib)
+	_func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc \
+	_func_ss_max.lib _func_ss_min.lib _func_ff_max.lib _func_ff_min.lib)
 
 .PHONY: views views-check views-cases views-copy
 views: $(VIEWS)
@@ -49,13 +50,30 @@ $(VIEWS_DIR)/dragontail_cdr_shift_$(2).sdc: $(VIEWS_DIR)/dragontail_cdr_$(2).spe
 	$$(call views_run,shift,$(1))
 	test -s $$@
 
-$(VIEWS_DIR)/dragontail_cdr_func_$(2).lib: $(VIEWS_DIR)/dragontail_cdr_func_$(2).sdc
-	rm -f $$@ $(VIEWS_DIR)/work/dragontail_cdr_func_$(2).lib
+# The raw model is read back in a wrapper under the model's constraints, and its arcs are then shifted
+# port by port to the block's slacks with derates: a late model for max analysis and an early one for
+# min (flow/model_calibrate.py).
+$(VIEWS_DIR)/dragontail_cdr_func_$(2)_max.lib $(VIEWS_DIR)/dragontail_cdr_func_$(2)_min.lib &: \
+		$(VIEWS_DIR)/dragontail_cdr_func_$(2).sdc $(VIEWS_DIR)/dragontail_cdr.lef $(VIEWS_DIR)/dragontail_cdr.v \
+		$(PROJECT_DIR)/flow/model_calibrate.py $(PROJECT_DIR)/scripts/views_check.tcl
+	rm -f $(VIEWS_DIR)/dragontail_cdr_func_$(2)_max.lib $(VIEWS_DIR)/dragontail_cdr_func_$(2)_min.lib \
+		$(VIEWS_DIR)/work/dragontail_cdr_func_$(2).lib
+	rm -rf $(VIEWS_DIR)/work/raw_$(2)
+	mkdir -p $(VIEWS_DIR)/work/raw_$(2)
 	$$(call views_run,model,$(1),MODEL_SDC=$(VIEWS_DIR)/work/func_$(1).model.sdc MODEL_LIBRARY=dragontail_cdr_func_$(2))
 	test -s $(VIEWS_DIR)/work/dragontail_cdr_func_$(2).lib
-	sed -e '0,/comment *: "";/s//comment : "func mode at $(3), $(VIEWS_NOTE)";/' -e 's/[[:space:]]*$$$$//' \
-		$(VIEWS_DIR)/work/dragontail_cdr_func_$(2).lib > $$@
-	grep -q 'comment : "func mode' $$@
+	python3 $(PROJECT_DIR)/scripts/views_check.py wrapper $(VIEWS_DIR)/dragontail_cdr.v $(VIEWS_DIR)/work/raw_$(2)/wrapper.v
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views_check.tcl RUN_LOG_NAME_STEM=views_raw_model_$(2) \
+		CHECK_ITEM=liberty CHECK_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) CHECK_DIR=$(VIEWS_DIR)/work/raw_$(2) \
+		CHECK_MODEL=$(VIEWS_DIR)/work/dragontail_cdr_func_$(2).lib > /dev/null
+	test -s $(VIEWS_DIR)/work/raw_$(2)/liberty_$(2).tsv
+	python3 $(PROJECT_DIR)/flow/model_calibrate.py $(VIEWS_DIR)/work/dragontail_cdr_func_$(2).lib \
+		$(VIEWS_DIR)/work/func_$(1).block.tsv $(VIEWS_DIR)/work/raw_$(2)/liberty_$(2).tsv \
+		$(VIEWS_DIR)/work/func_$(2)_max.lib $(VIEWS_DIR)/work/func_$(2)_min.lib "func mode at $(3), $(VIEWS_NOTE)"
+	for side in max min; do \
+		sed -e 's/[[:space:]]*$$$$//' $(VIEWS_DIR)/work/func_$(2)_$$$$side.lib > $(VIEWS_DIR)/dragontail_cdr_func_$(2)_$$$$side.lib; \
+		grep -q 'comment : "func mode' $(VIEWS_DIR)/dragontail_cdr_func_$(2)_$$$$side.lib || exit 1; \
+	done
 endef
 
 $(eval $(call views_corner,slow,ss,SS))
@@ -75,6 +93,7 @@ views-cases: views
 	ORFS_RUN="$(ORFS_LAYOUT) run" $(PROJECT_DIR)/scripts/views_cases.sh $(VIEWS_DIR) $(PROJECT_DIR)/build/views-cases
 
 # the committed LEF and Liberty, which sign-off compares with the built ones
-views-copy: $(VIEWS_DIR)/dragontail_cdr.lef $(VIEWS_DIR)/dragontail_cdr_func_ss.lib $(VIEWS_DIR)/dragontail_cdr_func_ff.lib
+views-copy: $(VIEWS_DIR)/dragontail_cdr.lef $(VIEWS_DIR)/dragontail_cdr_func_ss_max.lib \
+		$(VIEWS_DIR)/dragontail_cdr_func_ss_min.lib $(VIEWS_DIR)/dragontail_cdr_func_ff_max.lib $(VIEWS_DIR)/dragontail_cdr_func_ff_min.lib
 	mkdir -p $(PROJECT_DIR)/views
 	cp $^ $(PROJECT_DIR)/views/

@@ -17,6 +17,13 @@ proc write_port_slacks {path} {
     set file [open $path w]
     set rows {}
     foreach port [get_ports *] {
+        # A port that reaches no cell pin (the unused APB address and data bits) has no path; OpenSTA
+        # gives it its input delay, negated, as a setup slack.
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            lappend rows [join [list [get_full_name $port] INF INF] \t]
+            continue
+        }
         lappend rows [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] \t]
     }
     puts $file [join [lsort $rows] \n]

@@ -21,13 +21,15 @@ prepare() {
     echo "$folder"
 }
 
+# A case passes only if its item fails for its own reason, so that a session that cannot run does not
+# count as a caught fault.
 expect() {
-    local name=$1 item=$2 output=$3
-    if grep -q "^FAIL $item:" <<<"$output"; then
+    local name=$1 item=$2 reason=$3 output=$4
+    if grep "^FAIL $item:" <<<"$output" | grep -q -- "$reason"; then
         echo "case $name: fails as expected: $(grep -m1 "^FAIL $item:" <<<"$output" | cut -c1-220)"
         passed=$((passed + 1))
     else
-        echo "case $name: did not fail on $item"
+        echo "case $name: did not fail on $item for its reason ($reason)"
         grep -E "^(PASS|FAIL)" <<<"$output" | head -5
         failed=$((failed + 1))
     fi
@@ -37,19 +39,25 @@ expect() {
 folder=$(prepare views_unmatched)
 rm "$folder/dragontail_cdr_func_ss.sdc"
 cat "$views/dragontail_cdr_func_ss.sdc" "$cases/views_unmatched.sdc" > "$folder/dragontail_cdr_func_ss.sdc"
-expect views_unmatched func_ss "$("$scripts/views_check.sh" "$folder" "$folder/check" func_ss 2>&1)"
+expect views_unmatched func_ss "port .adc_strobe. not found" "$("$scripts/views_check.sh" "$folder" "$folder/check" func_ss 2>&1)"
 
 # a net without its parasitics
 folder=$(prepare views_spef_cut)
 rm "$folder/dragontail_cdr_ss.spef"
 python3 "$cases/views_spef_cut.py" "$views/dragontail_cdr_ss.spef" "$folder/dragontail_cdr_ss.spef"
-expect views_spef_cut func_ss "$("$scripts/views_check.sh" "$folder" "$folder/check" func_ss 2>&1)"
+expect views_spef_cut func_ss "unannotated drivers with a load" "$("$scripts/views_check.sh" "$folder" "$folder/check" func_ss 2>&1)"
 
 # a pin off its edge
 folder=$(prepare views_pin_inside)
 rm "$folder/dragontail_cdr.lef"
 python3 "$cases/views_pin_inside.py" "$views/dragontail_cdr.lef" "$folder/dragontail_cdr.lef"
-expect views_pin_inside lef "$("$scripts/views_check.sh" "$folder" "$folder/check" lef 2>&1)"
+expect views_pin_inside lef "pin adc_valid lies on no edge" "$("$scripts/views_check.sh" "$folder" "$folder/check" lef 2>&1)"
+
+# a clock-to-output arc of the early model 20 ps late
+folder=$(prepare views_arc_late)
+rm "$folder/dragontail_cdr_func_ss_min.lib"
+python3 "$cases/views_arc_late.py" "$views/dragontail_cdr_func_ss_min.lib" "$folder/dragontail_cdr_func_ss_min.lib"
+expect views_arc_late liberty_ss "tie_tvalid hold .* ps in the Liberty model" "$("$scripts/views_check.sh" "$folder" "$folder/check" liberty_ss 2>&1)"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

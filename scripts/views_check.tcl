@@ -10,6 +10,13 @@ proc write_port_slacks {path} {
     set file [open $path w]
     set rows {}
     foreach port [get_ports *] {
+        # A port that reaches no cell pin (the unused APB address and data bits) has no path; OpenSTA
+        # gives it its input delay, negated, as a setup slack.
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {$bterm ne "NULL" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            lappend rows [join [list [get_full_name $port] INF INF] \t]
+            continue
+        }
         lappend rows [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] \t]
     }
     puts $file [join [lsort $rows] \n]
@@ -73,7 +80,14 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 # and no derate, which the model's arcs already carry.
 if {$item eq "liberty"} {
     read_lef $views/dragontail_cdr.lef
-    read_liberty $views/dragontail_cdr_func_$tag.lib
+    # the late model for max (setup) analysis and the early one for min (hold); CHECK_MODEL reads one
+    # model for both, as the flow does for the raw model before it shifts its arcs
+    if {[info exists ::env(CHECK_MODEL)]} {
+        read_liberty $::env(CHECK_MODEL)
+    } else {
+        read_liberty -max $views/dragontail_cdr_func_${tag}_max.lib
+        read_liberty -min $views/dragontail_cdr_func_${tag}_min.lib
+    }
     read_verilog $out/wrapper.v
     link_design dragontail_cdr_wrapper
     set file [open $views/work/func_$::env(CHECK_CORNER).model.sdc]
