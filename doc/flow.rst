@@ -18,7 +18,7 @@ clock tree         4_1_cts                 trunk, trees, SRAM clock pins, root b
 hold               4_2_pclk to 4_cts       APB tree balancing in shift, hold repair by mode and corner
 global route       5_1_grt                 global route, setup repair
 detailed route     5_route                 detailed route and filler cells
-ECO                5_4_eco                 timing of the routed database by mode and corner, setup by Vt swaps
+ECO                5_4_eco                 timing of the routed database by mode and corner, setup by Vt swaps, hold by buffers
 final              6_final                 fill, report, GDS, netlist
 =================  ======================  =================================================================
 
@@ -106,6 +106,10 @@ Its repair swaps cells to their twins of another threshold voltage only, which s
 The sessions only decide, because extract_parasitics drops the detailed router's patch wires from the database it works on, and ``flow/eco_apply.tcl`` makes the recorded swaps on the routed database as written.
 The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the figures of each session before and after and every cell swapped.
 
-Hold is not repaired here.
-Hold buffers added on the routed database need an incremental route, and the one tried on r09 did not converge (575,979 violations at 30% of the first pass of the detailed router, after an incremental global route of the changed nets).
-The flow's hold margins before routing are set so that hold holds after extraction instead.
+Hold that the flow's margins before routing did not cover is mended after the swaps by ``flow/eco_hold.tcl``, at FF in func, with the FF session's SPEF of the same wires.
+Every endpoint with a hold slack below ``ECO_HOLD_MARGIN`` (5 ps) gets BUFx2 delay buffers in front of its pin, one at a time until the slack reaches the margin, at most four an endpoint and 50 endpoints in all (more stops the stage with an error).
+The fillers come out, every other cell is locked where it stands, the new buffers are legalized, the nets whose pins changed lose their wires, and the global and detailed routers route them again; the fillers then go back.
+The session never extracts, because extraction drops the router's patch wires from the database it works on.
+The four sessions then report the result again, and their figures after the hold ECO close the record.
+In r12 the route had left hold at -5.2 ps at FF on scan_in paths into two first-of-chain flops; 18 endpoints were below 5 ps and took 22 buffers.
+An incremental route of 4,800 hold buffers on r09 had not converged (575,979 violations at 30% of the first pass); that database had gone through extract_parasitics, which was later found to drop the patch wires.

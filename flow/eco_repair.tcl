@@ -1,6 +1,6 @@
 # timing repair on the routed database, one corner a session
 # Arguments come from the environment: ECO_IN, ECO_OUT, ECO_CORNER (slow or fast), ECO_MODE (func or
-# shift), ECO_REPAIR (setup or none), ECO_SETUP_MARGIN, ECO_RECORD and ECO_LIBERTY.
+# shift), ECO_REPAIR (setup or none), ECO_SETUP_MARGIN, ECO_SLEW_LIMIT (ps), ECO_RECORD and ECO_LIBERTY.
 set corner $::env(ECO_CORNER)
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]
@@ -112,6 +112,56 @@ if {$repair eq "setup"} {
     source $::env(FASTROUTE_TCL)
     global_route
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+}
+
+# transition at SS
+# A pin over its transition limit gets a stronger driver by the same kind of swap: the net's driver
+# goes from LVT to its SLVT twin (r12: 8 pins at 323.8 to 333.2 ps against 320 ps on two flop outputs
+# and a NOR2, all cleared by three swaps). The limit is read 2% tighter than the Liberty's, for the
+# difference between this extraction and sign-off's.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "eco_repair: unparsed slew line: $line"
+        }
+    }
+    return $pins
+}
+if {$repair eq "setup"} {
+    set_max_transition [expr {0.98 * $::env(ECO_SLEW_LIMIT)}] [current_design]
+    set rounds 0
+    while {[llength [set pins [slew_violators]]] && $rounds < 3} {
+        set drivers {}
+        foreach name $pins {
+            set net [get_nets -of_objects [get_pins $name]]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                dict set drivers [get_full_name $driver] [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            }
+        }
+        set swaps 0
+        dict for {driver inst} $drivers {
+            set master [[$inst getMaster] getName]
+            set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
+            if {[regexp {_L$} $master] && $twin ne "NULL"} {
+                $inst swapMaster $twin
+                incr swaps
+            }
+        }
+        puts $record [format "transition round %d: %d pins over %.1f ps, %d drivers swapped" $rounds [llength $pins] \
+            [expr {0.98 * $::env(ECO_SLEW_LIMIT)}] $swaps]
+        if {$swaps == 0} {
+            break
+        }
+        incr rounds
+    }
+    set left [llength [slew_violators]]
+    puts $record "transition: $left pins over after the swaps"
 }
 
 # changed cells
