@@ -4,8 +4,8 @@ dragontail-cdr integration manual
 
 dragontail-cdr is delivered as one flat hard block, ``dragontail_cdr``, of 233.226 x 145.800 um in ASAP7.
 An acquisition ASIC carries four of them, one for each input channel, each with its own ADC word, TIE stream and APB slave.
-Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, or r10, the closure run.
-They will be replaced by those of the final run.
+Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, r10, the first closure run, or r13, the signed-off layout.
+Figures of r08 and r10 stand where the final run has not been read for them.
 
 Views
 =====
@@ -108,7 +108,7 @@ pclk       FF      63.9 to 71.4                      64.6 early, 75.7 late      
 =========  ======  ================================  =========================  =====================
 
 The divided clocks arrive at 317.5 ps (clk_div2) and 312.9 ps (clk_div4) at SS and 223.6 and 218.4 ps at FF, all r08.
-In r10 the mean arrivals at SS are 317.0 ps (clk_in), 330.4 ps (clk_div2), 321.6 ps (clk_div4) and 249.0 ps (pclk), and at FF 220.8, 226.8, 220.7 and 159.7 ps (clock report, extracted).
+In r13 the mean arrivals at SS are 331.2 ps (clk_in), 332.8 ps (clk_div2), 332.3 ps (clk_div4) and 250.7 ps (pclk), and at FF 228.5, 228.8, 229.3 and 160.8 ps (clock report, extracted); in r10 they were 317.0, 330.4, 321.6 and 249.0 ps at SS.
 The four engines are built from the same views, so their insertion is equal and the top balances them by delivering clk_in to the four ``clk_in`` pins with its own skew.
 A top register that exchanges data with an engine sees the engine's registers about 312 ps (SS) and 216 ps (FF) after the edge at the engine's ``clk_in`` pin.
 The difference between the corners, about 97 ps, can be matched only by a top tree of similar cells and wires, so a top register placed right at the pin is early by the whole insertion.
@@ -225,7 +225,7 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 6,606 flip-flops in all (r0
 The chains are assigned to ports by the position of their strips, so the clock of a given port index follows the placement (in r08 the pclk chain ends at ``scan_out[6]``, on an APB read-data register).
 The top can join the four engines' chains or bring them out separately; either way each engine's chains are clocked by its own ``clk_in`` pin.
 
-Shift timing is met in r10 at SS, TT and FF, with hold at +7.3, +3.3 and +1.4 ps.
+Shift timing is met in r13 at SS, TT and FF, with hold at +6.6, +4.2 and +1.8 ps.
 In that layout, however, the scan_en net reaches the 6,607 SE pins unbuffered, with a transition of about 250 ns, so its scan shift is not usable at speed.
 The flow now buffers scan_en, which no run has built yet.
 
@@ -238,19 +238,19 @@ The top connects to them on M9 only, because M8 and M9 are obstructed over the b
 =====================================  ==================  =====================================
 figure                                 r08                 note
 =====================================  ==================  =====================================
-power at SS on the sign-off workload   92.9 mW             clk_in at 888.9 ps; r10 92.4 mW
+power at SS on the sign-off workload   92.9 mW             clk_in at 888.9 ps; r13 92.4 mW
 of which the 12 SRAM macros            76.7 mW             estimate, see below
 of which leakage                       2.8 mW
 of which clock network                 6.7 mW
 four engines                           371.4 mW
-static IR drop on each rail            1.54% (9.7 mV)      fed at the M9 pins, limit 3%; r10 1.62% (10.2 mV)
+static IR drop on each rail            1.54% (9.7 mV)      fed at the M9 pins, limit 3%; r13 1.48% (9.3 mV)
 =====================================  ==================  =====================================
 
 The SRAM figure is an estimate: the project's own 6 mW for each 256x128 and 3 mW for each 256x64 macro (specification, Power grid), added to the internal power of the typical-only SRAM view.
 
 The block's drop is computed with its M9 pins as ideal sources.
 Drops add along the supply path, so the 3% limit holds for the sum of the top's drop from the bumps to these pins and the block's own.
-With 1.62% used inside the block in r10, 1.38% (8.7 mV at 0.63 V) remains for the top's grid and bumps at each engine, at the block's 92.4 mW.
+With 1.48% used inside the block in r13, 1.52% (9.6 mV at 0.63 V) remains for the top's grid and bumps at each engine, at the block's 92.4 mW.
 
 Routing and keep-out
 ====================
@@ -292,7 +292,7 @@ Clock ports keep their clock-tree arcs.
 In ``func`` the scan ports reach chains of the divided clocks and of pclk, which the model relates to clk_in, so they keep their raw arcs, are left out of the comparison and must not be timed from the model.
 The unused APB address bits 1:0 and data bits 31:24 reach no cell and have no arc.
 
-On r11's database the largest shift is 53.7 ps at SS and 31.9 ps at FF, on 271 ports, and ``make views-check`` then finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners.
+On r13's database the largest shift is 55.9 ps at SS and 32.8 ps at FF, on 271 ports, and ``make views-check`` then finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners (r11's database: 53.7 and 31.9 ps).
 That comparison is made under the same constraints as the shifts, so it shows that the written files, read with ``-max`` and ``-min``, give the block's figures, and not that they hold at other port loads or input transitions.
 The Liberty area (the cells and macros, 21,391 um2) is not the outline.
 
@@ -304,4 +304,4 @@ Timing at SS and FF uses it with a 10% derate instead of 5%, and the macros' clo
 No port path passes a macro, because every output comes from a register and every input feeds registers, so the port budgets and the timing models do not rest on the SRAM views.
 The block's internal closure does, and so does the power and the static drop, of which the macros are 83%.
 In r08 hold at FF missed by -11.5 ps at three macro address inputs, which rests on the same view.
-In r10 the flow gives the SRAM clock pins 20 ps more hold margin, and hold at FF is met with +2.6 ps.
+Since r10 the flow gives the SRAM clock pins 20 ps more hold margin; in r13 hold at FF is met with +5.4 ps in func.

@@ -3,8 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record here.
-runs/signoff.csv holds the main figures of r10 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08 and r10.
+runs/signoff.csv holds the main figures of r13 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 and r13.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -20,6 +20,8 @@ r08  3520bb1  GDS, sign-off       -8.0 / -8.3 ps      met                -11.5 p
 r09  0e21d78  GDS, ECO trial      -14.4 / -22.6 ps    met                -4.7 ps       0           2 markers   52,866 standard cells on r08's placement
 r10  de5481f  GDS, sign-off       +13.2 ps, met       met                +2.6 ps       0           0 (router)  54,275 standard cells, 7,319 um2
 r11  1f81569  final stage again   as r10             as r10             as r10        as r10      0           r10's layout, patch wires restored
+r12  d4790e2  GDS, sign-off       +16.2 ps, met       met                -5.2 ps       0           0           54,018 standard cells, 7,307 um2
+r13  7e66725  ECO, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, 7,309 um2
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -32,3 +34,5 @@ r08 was the first full pass from a clean checkout to GDS and sign-off.
 r09 took r08's placement through the new clock tree, the hold sessions by mode and corner and routing, and tried the ECO stage; its timing is read with extracted parasitics and the sign-off constraints by the ECO stage's sessions, not by sign-off.
 r10 was the closure run from a clean checkout: timing met in both modes at all three corners, with electrical, routing, drc, lvs and the die-area goal failing for the causes in its record.
 r11 took r10's routed database through the corrected ECO stage and the final stage, and ran sign-off's routing, drc and lvs checks on it.
+r12 was the closure run from a clean checkout with the pinned outline and scan_en free, and with the SRAM clock buffers and root trim of commit d4790e2 from the clock tree on: the clock report and goals passed, and hold on two scan input paths and 8 transitions failed.
+r13 took r12's routed database through the ECO stage with hold buffers and driver swaps, and through the final stage and sign-off.

@@ -4,64 +4,59 @@ dragontail-cdr is the clock-recovery and time-interval-error (TIE) engine of one
 It takes sixteen 8-bit ADC samples per clk_in cycle, times every hysteresis-qualified edge to 1/64 sample, stores records of up to 4,096 edges in two ping-pong halves, runs a second-order golden PLL over each record on clk_div4 and streams one 16-bit TIE per edge over AXI4-Stream.
 It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram macros, built with OpenROAD-flow-scripts.
 
-![final layout](runs/r10_final.png)
+![final layout](runs/r13_final.png)
 
-The design is **not signed off**.
-Release 1.0 is the layout of r10, the closure run from a clean checkout (runs/r10_closure.rst), whose sign-off in both modes at all three corners gave SIGNOFF FAIL with 23 checks passed.
-Its final stage was run again as r11 from r10's routed database with the corrected ECO stage, which restored the router's patch wires.
-Setup and hold are met in `func` and `shift` at SS, TT and FF (sign-off `slack`, 48 of 48 items).
-The failures of r10 and what became of them follow, and signoff/pending holds those still open with their figures:
-
-- electrical: the scan_en net is one unbuffered net of 6,607 SE pins, with a transition of 249.8 to 273.2 ns against 320 ps. The flow's constraints held scan_en at 0, as func does, so repair saw no slew on it. The flow's SDC now frees scan_en so that it is buffered as a tree (constraints/flow.sdc), but no run has built that yet, and scan shift of the released layout is not usable at speed.
-- goals: the die is 233.064 x 145.800 um (33,981 um2) against 34,000 to 34,010 um2, because the floorplan took the outline from the synthesized cell area, 23 um2 smaller than at the freeze. The outline is now pinned to the freeze's 233.226 x 145.800 um (constraints and floorplan of commit 03c541c), but no run has built that yet.
-- routing, drc and lvs failed in r10 on thousands of minimum-area, spacing and enclosure markers and 3 missing M2 wires, because the ECO stage wrote the routed database after extract_parasitics, which drops the detailed router's patch wires. In r11, with the swaps made on the routed database as written, routing (6 of 6 items) and lvs (7 of 7) pass and drc passes (3 of 3 items), so these three checks leave the pending list.
-- The clock report finds 3 of 14 crossing groups over at SS and 1 at FF: the SRAMs of clk_div2 are clocked up to 21 ps after the clk_div2 mean, so the clk_div4 to clk_div2 group into the edge store has its means 28.8 ps apart against 20 ps.
+The design is **signed off**: `make signoff` gives SIGNOFF PASS in the modes `func` and `shift` at SS, TT and FF, with 28 checks passed, and the project's own checks after it pass (7 of 7).
+That is run r13 (runs/r13_eco_hold.rst): r12, a clean checkout built with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from commit 8827ed1 and, from the clock tree on, commit d4790e2 (runs/r12_closure.rst), whose routed database went through the ECO stage of commit 7e66725 and then the final stage and sign-off.
+signoff/pending is empty.
 
 The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
 
-## Release 1.0
+## Release
 
-Release 1.0 is the commit tagged `v1.0`.
-It is **not signed off**: the closure run r10 (`make signoff` from a clean checkout, commits eed2223 to de5481f) ended SIGNOFF FAIL with 23 checks passed and routing, drc, lvs, electrical and goals failed, and r11 passed routing, drc and lvs on the same layout with its patch wires restored.
-The release database is r11's 6_final.odb; `signoff run --release` was not run, since nothing may be open for it.
-The flow of the release commit holds the fixes for electrical and goals, which no run has built yet.
+Release 1.0 (tag `v1.0`) was the layout of r10 and was not signed off; its failures and their fixes are in runs/r10_closure.rst and runs/r12_closure.rst.
+The release database is now r13's 6_final.odb.
+RELEASE_LINE
 
 ## Targets and measured results
 
+Every figure is from r13's sign-off (commit 7e66725 for the ECO stage, d4790e2 for the clock tree and route) unless the row says otherwise.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup, `func`, routed, SS / TT / FF | no violation | +13.2 / +164.7 / +213.2 ps | r10, de5481f |
-| hold, `func`, routed, SS / TT / FF | no violation | +6.5 / +6.3 / +2.6 ps | r10, de5481f |
-| hold, `shift`, routed, SS / TT / FF | no violation | +7.3 / +3.3 / +1.4 ps | r10, de5481f |
-| setup, `shift` | no violation | +4,989.0 ps at SS | r10, de5481f |
-| transition at every pin (sign-off `electrical`) | Liberty limits (320 ps at the SE pins) | 6,607 SE pins on the unbuffered scan_en net at 249.8 ns (SS) to 273.2 ns (FF); every other pin within its limit | r10, de5481f |
-| clock insertion, skew and crossing pairs (clock report, extracted) | 420, 80, 80 ps | insertion 351.7 ps at SS (an SRAM of clk_div2) and 241.2 ps at FF, skew 36.3 and 27.2 ps, crossing pairs within 41.4 and 30.4 ps over 9,653 pairs (runs/r10_crossing_skew.txt) | r10, de5481f |
-| crossing groups and port registers (clock report) | 25 / 20 ps, 25 ps | 3 of 14 groups over at SS and 1 at FF: clk_div4 to clk_div2 u_loop>u_edge_store has its means 28.8 ps apart at SS, because the SRAMs of clk_div2 are clocked up to 21 ps after the clk_div2 mean; port registers within 9.8 ps | r10, de5481f |
-| clk_div4 sink spread | 80 ps | 30.3 ps at SS in the placement estimate, 26.9 ps extracted; r08 had 119.5 and 96.0 ps | r10, de5481f |
-| clock-pin slew and the other clock items (sign-off `clocks`) | 60 ps at TT | 19 of 19 items pass | r10, de5481f |
-| placed instances | about 48,000 | 48,215 standard cells placed, 49,430 after the tree and 54,249 after 4,812 hold buffers (r08: 48,349, 49,561 and 58,341 with 8,780) | r10, de5481f |
-| die area and aspect (goals at RTL freeze) | 34,000 to 34,010 um2, 1.59 to 1.61 | 233.064 x 145.800 um = 33,981 um2 (missed) and 1.599, because the floorplan took the outline from the synthesized area, 23 um2 smaller than at the freeze; the outline is now pinned to 233.226 x 145.800 um (commit 03c541c, not yet run) | r10, de5481f |
-| utilization of the free core | 53% at freeze | 52.9% synthesized, 56.7% of the free core with 54,275 standard cells (7,319 um2) | r10, de5481f |
-| SLVT share of instances | at most 28% | 11.8% (6,425 of 54,275 standard cells) | r10, de5481f |
-| scan chains | 16, balanced, one clock each | 7 clk_in of 434 or 435, 6 clk_div2 of 389 or 390, 2 clk_div4 of 461 or 462, 1 pclk of 307 flops | r10, de5481f |
-| routing (sign-off `routing`) | no marker | r10: the router ended with 0 violations, but the ECO stage lost its patch wires (15,916 M2 minimum-area and 5,143 corner-spacing markers); r11: 6 of 6 items pass, no marker | r10 de5481f, r11 1f81569 |
-| LVS (sign-off `lvs`) | pass | r10: 6 of 7 items, 3 M2 patch wires missing from the GDS; r11: 7 of 7 items pass | r10 de5481f, r11 1f81569 |
-| static IR drop | 3% per rail | 1.62% (10.2 mV) on VDD and 1.48% (9.3 mV) on VSS at 92.4 mW | r10, de5481f |
-| power at the SS workload | none | 92.4 mW, of which the 12 SRAM macros are an estimate (see doc/integration.rst, Power) | r10, de5481f |
-| DRC, grid, macros, placement, parasitics, corners | pass | grid, macros, placement, parasitics and corners pass; DRC failed in r10 on the lost patch wires (21,268 V1 enclosure markers); r11: DRC passes, 3 of 3 items | r10 de5481f, r11 1f81569 |
-| equivalence, crossings, gate-level simulation, structure, sdc, constrained, exceptions | pass | all pass on the final netlist | r10, de5481f |
-| final netlist against the RTL (sign-off `rtl`) | pass | passes: 108 of 108 outputs, every register paired; 232 of 21,627 compare points (dividers and multipliers) rest on 20,000 random cycles | r10, de5481f |
-| capture rate at the peak against N | at least N (6) edges per clk_in cycle | 6.000 | sign-off `bench`, r10, de5481f |
-| loop rate | at least 1.0 edges per clk_div4 cycle | 1.000 | sign-off `bench`, r10, de5481f |
-| bench runs on the RTL | all pass | 12 of 12 items | sign-off `bench`, r10, de5481f |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) | sign-off `mutants`, r10, de5481f |
-| coverage of lines and branches, in CI | 90% | 99.3% of lines, 98.8% of branches | sign-off `coverage`, r10, de5481f |
-| four-state simulation: divided clocks rise with clk_in edge by edge, no control output unknown after reset | pass | pass on the RTL and on the final netlist: 649 clk_in edges after reset, 326 clk_div2 and 164 clk_div4 edges, each in the time step of a clk_in edge from the first divided edge (clk_in edge 2) on, 5 control outputs never unknown in 673 samples | `scripts/four_state.sh`, r10, de5481f |
-| scan shift through every chain | all chains | 16 of 16 chains, 6,606 flip-flops, on the final database | `scripts/scan_shift.sh`, r10, de5481f |
-| hand-off views read back (`make views-check`) | all | LEF, netlist, SPEF and SDC of both modes at SS and FF pass; the Liberty models fail on 533 port figures at each corner (output hold reads 38.2 to 49.0 ps high at SS and 21.5 to 29.6 ps at FF), because write_timing_model leaves out the derates and gives one clock-to-output arc for setup and hold | r10, de5481f |
+| setup, `func`, routed, SS / TT / FF | no violation | +16.1 / +146.5 / +197.9 ps | r13, 7e66725 |
+| hold, `func`, routed, SS / TT / FF | no violation | +20.1 / +13.7 / +5.4 ps | r13, 7e66725 |
+| hold, `shift`, routed, SS / TT / FF | no violation | +6.6 / +4.2 / +1.8 ps | r13, 7e66725 |
+| setup, `shift` | no violation | +4,939.3 ps at SS | r13, 7e66725 |
+| transition and capacitance at every pin (sign-off `electrical`) | Liberty limits (320 ps) | 13 of 13 items; worst transition 313.6 ps at SS; scan_en is a buffer tree of 8 levels with at most 62 loads a net (r12 placement) | r13, 7e66725 |
+| clock insertion, skew and crossing pairs (clock report, extracted) | 420, 80, 80 ps | insertion 345.6 ps at SS and 243.8 ps at FF, skew 32.5 and 25.3 ps, crossing pairs within 29.3 and 18.7 ps over 9,653 pairs (runs/r13_crossing_skew.txt) | r13, 7e66725 |
+| crossing groups and port registers (clock report) | 25 / 20 ps, 25 ps | 0 of 14 groups over at SS and FF, means at most 10.5 ps apart (SS); port registers within 9.6 ps; r10 had 3 groups over, 28.8 ps apart | r13, 7e66725 |
+| SRAM clock arrival against its leaf's registers | none (feeds the groups above) | -0.1 to +2.5 ps at SS in the placement estimate, with a buffer of its own for each SRAM; r10 had the clk_div2 SRAMs up to 21 ps after the clk_div2 mean (extracted) | r12, d4790e2 |
+| clk_div4 sink spread | 80 ps | 23.2 ps at SS and 24.0 ps at FF, extracted; r08 had 96.0 ps at SS | r13, 7e66725 |
+| clock-pin slew and the other clock items (sign-off `clocks`) | 60 ps at TT | 19 of 19 items pass, clock-pin slew 32.3 ps | r13, 7e66725 |
+| placed instances | about 48,000 | 54,040 standard cells at the end, of which 4,318 hold buffers from the hold sessions and 22 from the ECO stage (r08: 58,341 with 8,780) | r13, 7e66725 |
+| die area and aspect (goals at RTL freeze) | 34,000 to 34,010 um2, 1.59 to 1.61 | 233.226 x 145.800 um = 34,004 um2, aspect 1.600 | r13, 7e66725 |
+| utilization of the free core | 53% at freeze | 52.8% synthesized, 56.5% of the free core with 7,309 um2 of standard cells | r13, 7e66725 |
+| SLVT share of instances | at most 28% | 11.9% (6,441 of 54,040 standard cells) | r13, 7e66725 |
+| scan chains | 16, balanced, one clock each | 7 clk_in of 434 or 435, 6 clk_div2 of 389 or 390, 2 clk_div4 of 461 or 462, 1 pclk of 307 flops | r13, 7e66725 |
+| routing (sign-off `routing`) | no marker | 6 of 6 items, 0 router violations, 336,681 um of wire | r13, 7e66725 |
+| LVS (sign-off `lvs`) | pass | 7 of 7 items | r13, 7e66725 |
+| static IR drop | 3% per rail | 1.47% (9.25 mV) on VDD and 1.48% (9.32 mV) on VSS at 92.4 mW | r13, 7e66725 |
+| power at the SS workload | none | 92.4 mW, of which the 12 SRAM macros are an estimate (see doc/integration.rst, Power) | r13, 7e66725 |
+| DRC, grid, macros, placement, parasitics, corners | pass | all pass; the deck ran on 72 of 360 windows | r13, 7e66725 |
+| equivalence, crossings, gate-level simulation, structure, sdc, constrained, exceptions | pass | all pass on the final netlist | r13, 7e66725 |
+| final netlist against the RTL (sign-off `rtl`) | pass | passes: 108 of 108 outputs; 6,611 of 6,847 register next states proved, the others (dividers and multipliers) without a difference in 64 random runs of 20,000 cycles | r13, 7e66725 |
+| capture rate at the peak against N | at least N (6) edges per clk_in cycle | 6.000 | sign-off `bench`, r13, 7e66725 |
+| loop rate | at least 1.0 edges per clk_div4 cycle | 1.000 | sign-off `bench`, r13, 7e66725 |
+| bench runs on the RTL | all pass | 12 of 12 items | sign-off `bench`, r13, 7e66725 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 17 of 20 (85%) | sign-off `mutants`, r13, 7e66725 |
+| coverage of lines and branches, in CI | 90% | 99.3% of lines, 98.8% of branches | sign-off `coverage`, r13, 7e66725 |
+| four-state simulation: divided clocks rise with clk_in edge by edge, no control output unknown after reset | pass | pass on the RTL and on the final netlist: 649 clk_in edges after reset, 326 clk_div2 and 164 clk_div4 edges, each in the time step of a clk_in edge from the first divided edge (clk_in edge 2) on, 5 control outputs never unknown in 673 samples | `scripts/four_state.sh`, r13, 7e66725 |
+| scan shift through every chain | all chains | 16 of 16 chains, 6,606 flip-flops, on the final database | `scripts/scan_shift.sh`, r13, 7e66725 |
+| hand-off views read back (`make views-check`) | all | 7 of 7 items: LEF, netlist, SPEF and SDC of both modes at SS and FF, and the late and early Liberty models within 0.0 ps of the block's 542 derated port slacks, under the constraints the models were shifted to (doc/integration.rst, Timing models) | r13's database, c1f9855 |
 | latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions, 9dcbbcc |
 
-Four-state simulation of the final netlist (zero delay, Icarus, r10):
+Four-state simulation of the final netlist (zero delay, Icarus, r13):
 
 | clock | edges after reset | first divided edge | clk_in edges checked |
 |---|---|---|---|
@@ -70,7 +65,7 @@ Four-state simulation of the final netlist (zero delay, Icarus, r10):
 | clk_div4 | 164 | 36.852 ns, clk_in edge 2 | 646 |
 
 Outputs checked: tie_tvalid, tie_tlast, tie_tkeep, apb_pready and apb_pslverr, in 673 samples after reset, 0 unknown.
-The simulation has no cell delays (`scripts/four_state.sh`, r10, de5481f), and the RTL gives the same figures.
+The simulation has no cell delays (`scripts/four_state.sh`, r13, 7e66725), and the RTL gives the same figures.
 
 ## Layout of the repository
 
@@ -112,15 +107,16 @@ Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr.toml` signs the block
 | `make function` | sign-off's function checks alone |
 
 build/ is a link to a folder under /var/cache on the machine that runs the flow, so a fresh checkout starts empty.
-On 8 threads the flow took about 3 hours from a clean checkout to GDS in r10, two of them in detailed routing and its antenna checks, and sign-off about 35 minutes more.
+On 8 threads the stages took about 2 hours 6 minutes from a clean checkout to GDS in r12 (71 minutes of it in detailed routing), the ECO stage with its hold route 69 minutes in r13, and sign-off about 35 minutes.
 
 ## Open items
 
-Every open item stands in signoff/pending with its figure, and runs/r10_closure.rst gives the causes found.
+signoff/pending is empty. What stays weak, as read from the runs:
 
-- The hand-off Liberty models miss the block's own port timing (doc/integration.rst, Timing models), so the engines are timed flat at the top.
-- The ECO stage mends setup by Vt swaps only. Hold buffers added on the routed database need an incremental route, and that route did not converge (575,979 violations at 30% of the first pass in r09), so hold after routing rests on the margins of the flow's hold sessions (10 ps, and 30 ps at the SRAM inputs).
-- The electrical and goals items above, whose fixes to the flow's inputs have not been through a run, and the clock report's crossing groups, for which no fix has been made.
+- Hold margins at FF are small: +1.8 ps in `shift` (scan_in[6] into the first flop of a chain) and +5.4 ps in `func`. The ECO stage mends endpoints below 5 ps in `func` only, so `shift` is left to the hold sessions before routing.
+- An ECO route costs about 50 minutes, because the detailed router's first passes go over the whole die even for 40 nets (r13).
+- The Liberty models agree with the block exactly at the port constraints they were shifted to, and no check compares them at other port loads or input transitions.
+- SRAM timing rests on typical-only views with a 10% derate (doc/integration.rst, SRAM models).
 
 Four mutants survive sign-off's mutant check, and none of them changes a port within the specification:
 
