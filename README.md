@@ -9,6 +9,7 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 The design is **signed off**: `make signoff` gives SIGNOFF PASS in the modes `func` and `shift` at SS, TT and FF, with 28 checks passed, and the project's own checks after it pass (7 of 7).
 That is run r13 (runs/r13_eco_hold.rst): r12, a clean checkout built with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from commit 8827ed1 and, from the clock tree on, commit d4790e2 (runs/r12_closure.rst), whose routed database went through the ECO stage of commit 7e66725 and then the final stage and sign-off.
 signoff/pending is empty.
+No single uninterrupted `make signoff` of the final commit has been run: its stages' inputs are those of r12 and r13, whose clone took the two commits mid-run, and make redid only the stages whose inputs had changed.
 
 The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
 
@@ -16,7 +17,7 @@ The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
 
 Release 1.0 (tag `v1.0`) was the layout of r10 and was not signed off; its failures and their fixes are in runs/r10_closure.rst and runs/r12_closure.rst.
 The release database is now r13's 6_final.odb.
-RELEASE_LINE
+`signoff run signoff/dragontail_cdr.toml --release` on r13's layout (clone at commit 781ebc6, pending list empty) gave SIGNOFF PASS with 29 checks passed, its record check finding the 20 recorded figures of that commit's runs/signoff.csv (then r10's) within their tolerances.
 
 ## Targets and measured results
 
