@@ -89,3 +89,9 @@ hold buffers in the ECO stage   0           22
 standard cells, final           54,275      54,040
 SLVT share                      11.8%       11.9%
 ==============================  ==========  ==========
+
+Release bars
+============
+
+With the pending list empty (commit 781ebc6), ``signoff run signoff/dragontail_cdr.toml --release --out build/signoff-release`` on the same layout gave SIGNOFF PASS with 29 checks passed.
+Its record check compared 20 figures with the runs/signoff.csv of that commit, still r10's, and found each within its tolerance (setup 16.1 against 13.2 ps, hold 1.8 against 1.4 ps, die 34,004 against 33,981 um2).
