@@ -112,4 +112,4 @@ The fillers come out, every other cell is locked where it stands, the new buffer
 The session never extracts, because extraction drops the router's patch wires from the database it works on.
 The four sessions then report the result again, and their figures after the hold ECO close the record.
 In r12 the route had left hold at -5.2 ps at FF on scan_in paths into two first-of-chain flops; 18 endpoints were below 5 ps and took 22 buffers.
-An incremental route of 4,800 hold buffers on r09 had not converged (575,979 violations at 30% of the first pass); that database had gone through extract_parasitics, which was later found to drop the patch wires.
+An incremental route of 327 hold buffers on r09 had not converged (575,979 violations at 30% of the first pass, where the unchanged routed database of r08 had 14). That session had extracted its database before routing, and extraction drops the patch wires, which is the likely cause; no run has tried it again that way to confirm it.
