@@ -16,7 +16,7 @@ The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
 ## Release
 
 Release 1.0 (tag `v1.0`) was the layout of r10 and was not signed off; its failures and their fixes are in runs/r10_closure.rst and runs/r12_closure.rst.
-The release database is now r13's 6_final.odb.
+Release 1.1 is the commit tagged `v1.1`, and its database is r13's 6_final.odb.
 `signoff run signoff/dragontail_cdr.toml --release` on r13's layout (clone at commit 781ebc6, pending list empty) gave SIGNOFF PASS with 29 checks passed, its record check finding the 20 recorded figures of that commit's runs/signoff.csv (then r10's) within their tolerances.
 
 ## Targets and measured results
