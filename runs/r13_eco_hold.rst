@@ -95,3 +95,4 @@ Release bars
 
 With the pending list empty (commit 781ebc6), ``signoff run signoff/dragontail_cdr.toml --release --out build/signoff-release`` on the same layout gave SIGNOFF PASS with 29 checks passed.
 Its record check compared 20 figures with the runs/signoff.csv of that commit, still r10's, and found each within its tolerance (setup 16.1 against 13.2 ps, hold 1.8 against 1.4 ps, die 34,004 against 33,981 um2).
+The run was made again at commit 85f0eab, whose runs/signoff.csv holds r13's figures, with ``--out build/signoff-release2``: SIGNOFF PASS with 29 checks passed, the record check 20 of 20.

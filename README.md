@@ -17,7 +17,7 @@ The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
 
 Release 1.0 (tag `v1.0`) was the layout of r10 and was not signed off; its failures and their fixes are in runs/r10_closure.rst and runs/r12_closure.rst.
 Release 1.1 is the commit tagged `v1.1`, and its database is r13's 6_final.odb.
-`signoff run signoff/dragontail_cdr.toml --release` on r13's layout (clone at commit 781ebc6, pending list empty) gave SIGNOFF PASS with 29 checks passed, its record check finding the 20 recorded figures of that commit's runs/signoff.csv (then r10's) within their tolerances.
+`signoff run signoff/dragontail_cdr.toml --release` on r13's layout gave SIGNOFF PASS with 29 checks passed, with the pending list empty: once at commit 781ebc6, whose runs/signoff.csv still held r10's figures, and again at commit 85f0eab with r13's, its record check finding all 20 recorded figures within their tolerances both times.
 
 ## Targets and measured results
 
