@@ -6,7 +6,7 @@ VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_NOTE = written by make views from $(notdir $(VIEWS_DB)) and not to be edited
 
 # The views follow the content of the final database and do not run the flow, so a missing or older
-# database is the caller's to build (make final).
+# database is the caller's to build (make eco-final).
 $(eval $(call content_stamp,views,$(VIEWS_DB) $(VIEWS_GDS) $(PROJECT_DIR)/flow/write_views.tcl,true))
 VIEWS_SOURCES = $(FLOW_STAMPS)/views.sha
 views_run = $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(1)_$(2) \

@@ -21,9 +21,10 @@ step() {
 }
 
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/dragontail_cdr.toml "$@" -j 8 --out "$out" > "$out.log" 2>&1
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
     local status=$?
     tail -40 "$out.log"
     local verdict
@@ -34,9 +35,25 @@ signoff_step() {
 rm -rf build/ci
 mkdir -p build/ci
 
+# release 1.2's patched copy, checked beside the flow run
+eco_step() {
+    make --no-print-directory eco-source &&
+        signoff_step signoff/dragontail_cdr_eco.toml build/ci/function_eco --only lock,design,bench -j 4
+}
+
 step "reference model tests" python3 -m pytest -q model
-step "sign-off lock, design, bench, mutants and coverage" signoff_step build/ci/function --only lock,design,bench,mutants,coverage
+step "sign-off lock, design, bench, mutants and coverage" \
+    signoff_step signoff/dragontail_cdr.toml build/ci/function --only lock,design,bench,mutants,coverage -j 8
+eco_step > build/ci/eco.out 2>&1 &
+eco_pid=$!
 step "flow through global placement, early sign-off, floorplan and scan targets" make ci-place
+eco_done() {
+    wait "$eco_pid"
+    local status=$?
+    cat build/ci/eco.out
+    return $status
+}
+step "ECO patches, and sign-off lock, design and bench of the patched copy" eco_done
 
 for name in "${missed[@]}"; do
     echo "missed: $name"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: four_state.sh rtl | NETLIST | ODB | cases, with FOUR_STATE_DIR naming the folder for the runs;
-# FOUR_STATE_SED names a sed script applied to the RTL, and cases runs every bad input under tests/cases/flow
+# FOUR_STATE_SED names a sed script applied to the RTL, FOUR_STATE_DESIGN a design file other than
+# design.json (the ECO's patched copy), and cases runs every bad input under tests/cases/flow
 set -uo pipefail
 project=$(cd "$(dirname "$0")/.." && pwd)
 target=${1:-}
@@ -96,9 +97,10 @@ done > "$run/cells.v"
 
 # sources
 if [[ $target == rtl ]]; then
-    [[ -f $project/design.json ]] || fail "missing design.json"
+    design=${FOUR_STATE_DESIGN:-$project/design.json}
+    [[ -f $design ]] || fail "missing $design"
     mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-        "$project/design.json")
+        "$design")
     [[ ${#files[@]} -gt 0 ]] || fail "no RTL files in design.json"
     sources=()
     for file in "${files[@]}"; do

@@ -1,9 +1,24 @@
 #!/usr/bin/env bash
-# usage: signoff.sh [signoff run options], after the flow has written 6_final.odb and 6_final.gds
+# usage: signoff.sh [signoff run options], after the flow has written the final database and GDS
+# The layout is release 1.2's, the ECO on release 1.1's final database. SIGNOFF_RELEASE=1.1 judges
+# release 1.1's own final database with its own configuration instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
-results=build/flow/results/asap7/dragontail_cdr/base
-out=build/signoff/dragontail_cdr
+project=$(pwd)
+
+if [[ ${SIGNOFF_RELEASE:-1.2} == 1.1 ]]; then
+    config=signoff/dragontail_cdr.toml
+    results=build/flow/results/asap7/dragontail_cdr/base
+    reports=build/flow/dragontail_cdr
+    out=build/signoff/dragontail_cdr
+    design=design.json
+else
+    config=signoff/dragontail_cdr_eco.toml
+    results=build/flow/results/asap7/dragontail_cdr/apb_error
+    reports=build/flow/apb_error
+    out=build/signoff/dragontail_cdr_eco
+    design=build/apb_error/design.json
+fi
 
 passed=0
 failed=0
@@ -26,7 +41,7 @@ step() {
 # The verdict OPEN means that every failure is on the pending list, so it counts as a pass here.
 signoff_run() {
     mkdir -p "$(dirname "$out")"
-    signoff run signoff/dragontail_cdr.toml -j 8 --out "$out" "$@" > "$out.log" 2>&1
+    signoff run "$config" -j 8 --out "$out" "$@" > "$out.log" 2>&1
     local status=$?
     tail -60 "$out.log"
     local verdict
@@ -35,11 +50,18 @@ signoff_run() {
 }
 
 step "sign-off, both modes at both corners" signoff_run "$@"
-step "clock report at SS and FF" make --no-print-directory clock-report
-step "clock arrival difference at every crossing pair" make --no-print-directory crossing-summary
-step "SLVT share, utilization and instance count" make --no-print-directory check-final
+step "clock report at SS and FF" make --no-print-directory clock-report CLOCK_DB="$project/$results/6_final.odb" \
+    FLOW_REPORTS="$project/$reports"
+step "clock arrival difference at every crossing pair" make --no-print-directory crossing-summary \
+    FLOW_REPORTS="$project/$reports"
+step "SLVT share, utilization and instance count" make --no-print-directory check-final \
+    FINAL_DB="$project/$results/6_final.odb"
+if [[ ${SIGNOFF_RELEASE:-1.2} != 1.1 ]]; then
+    step "size of the functional patch" python3 scripts/eco_budget.py --patch "$reports/patch.json" \
+        --record "$reports/record.txt"
+fi
 step "four-state simulation of the final netlist" scripts/four_state.sh "$results/6_final.v"
-step "four-state simulation of the RTL" scripts/four_state.sh rtl
+step "four-state simulation of the RTL" env FOUR_STATE_DESIGN="$project/$design" scripts/four_state.sh rtl
 step "scan shift through every chain of the final layout" scripts/scan_shift.sh "$results/6_final.odb"
 
 for name in "${missed[@]}"; do

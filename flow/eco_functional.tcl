@@ -1,0 +1,291 @@
+# functional ECO on the final database: placement of the patch, hold buffers, and routing
+# Arguments come from the environment: ECO_STEP (place, hold or route), ECO_IN, ECO_OUT, ECO_RECORD, and
+# for hold ECO_CORNER, ECO_MODE, ECO_SPEF, ECO_LIBERTY, ECO_HOLD_MARGIN and ECO_HOLD_LIMIT, and for route
+# ECO_NETS (files of the nets whose pins changed).
+#
+# Every cell of the start database stays where it is. The new cells are placed in free sites next to
+# the cells they connect to, and only the nets whose pins changed lose their wires and are routed again.
+# No session here extracts the database, because extract_parasitics drops the detailed router's patch
+# wires (r10): the hold sessions read the SPEF that the report sessions wrote of the start database, so
+# a new net has no parasitics until the report sessions after routing extract it.
+set start [clock seconds]
+set step $::env(ECO_STEP)
+set record [open $::env(ECO_RECORD) a]
+
+proc touched_nets {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc lock_placed {block} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+# placement of the patch
+if {$step eq "place"} {
+    read_db $::env(ECO_IN)
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    remove_fillers
+    set new {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+            lappend new $inst
+        }
+    }
+    set locked [lock_placed $block]
+
+    # Each new cell starts at the mean of the placed cells and ports on its nets. Cells of the patch
+    # that only meet each other are placed in the order of the patch, so a later one sees the earlier.
+    foreach inst $new {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell ne $inst && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
+                    lassign [$cell getLocation] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                lassign [$bterm getFirstPinLocation] found x y
+                if {$found} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {![llength $xs]} {
+            utl::error FLW 970 "eco_functional: [$inst getName] meets no placed cell"
+        }
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    puts $record "\npatch placement: [llength $new] cells"
+    foreach inst $new {
+        lassign [$inst getLocation] x y
+        puts $record [format "  %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] \
+            [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    }
+    close $record
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+# hold buffers, one corner and one mode a session
+if {$step eq "hold"} {
+    set corner $::env(ECO_CORNER)
+    set mode $::env(ECO_MODE)
+    set margin $::env(ECO_HOLD_MARGIN)
+    set limit $::env(ECO_HOLD_LIMIT)
+    set delay_master $::env(HOLD_BUF_CELL)
+
+    # the report sessions' Liberty: the sequential views without the ICG clock-arc conditions
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        if {[string match *_SEQ_* [file tail $lib]]} {
+            set copy [file join $::env(ECO_LIBERTY) [file rootname [file tail $lib]].lib]
+            if {[file extension $lib] ne ".gz"} {
+                set copy [file join $::env(ECO_LIBERTY) [file tail $lib]]
+            }
+            if {![file exists $copy]} {
+                error "eco_functional: no Liberty copy $copy from the report sessions"
+            }
+            set lib $copy
+        }
+        read_liberty $lib
+    }
+    read_db $::env(ECO_IN)
+    set block [ord::get_db_block]
+    # the net names that the report sessions' SPEF uses (flow/eco_repair.tcl)
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] ne "NULL"} {
+            $net rename ${name}_net
+        }
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_spef $::env(ECO_SPEF)
+    set ::clock_tree_built 1
+    source $::env(PROJECT_DIR)/constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
+
+    proc hold_slack {pin} {
+        set value [get_property $pin slack_min]
+        if {![string is double -strict $value]} {
+            error "eco_functional: no hold slack at [get_full_name $pin] ($value)"
+        }
+        return $value
+    }
+
+    # endpoints below the margin
+    set endpoints {}
+    set seen {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $margin] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        if {[llength [get_cells -quiet -of_objects $pin]] == 0} {
+            utl::error FLW 972 "eco_functional: endpoint $name is a port, which this stage cannot mend"
+        }
+        lappend endpoints $pin
+    }
+    puts $record "\nhold: $corner corner, $mode mode, margin $margin ps, from [file tail $::env(ECO_IN)]"
+    puts $record "endpoints below the margin [llength $endpoints]"
+    if {[llength $endpoints] > $limit} {
+        close $record
+        utl::error FLW 971 "eco_functional: [llength $endpoints] endpoints below $margin ps, more than $limit"
+    }
+
+    set existing [dict create]
+    foreach inst [$block getInsts] {
+        dict set existing [$inst getName] 1
+    }
+    set locked [lock_placed $block]
+    set index 0
+    foreach pin $endpoints {
+        set before [hold_slack $pin]
+        set slack $before
+        set count 0
+        while {$slack < $margin && $count < 4} {
+            set net [get_nets -of_objects $pin]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lassign [$inst getLocation] x y
+            set units [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $delay_master -net $net -load_pins $pin \
+                -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+                -buffer_name eco_${mode}_${corner}_hold_$index -net_name eco_${mode}_${corner}_hold_net_$index
+            incr index
+            incr count
+            set slack [hold_slack $pin]
+        }
+        puts $record [format "  %s: %.1f ps, %d buffers, %.1f ps before routing" [get_full_name $pin] $before \
+            $count $slack]
+    }
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $existing [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    puts $record "buffers added [llength $added]: [join [lmap inst $added {$inst getName}] {, }]"
+    if {[llength $added]} {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    # nets for the route session
+    set channel [open [file rootname $::env(ECO_OUT)].nets w]
+    puts $channel [join [touched_nets $added] \n]
+    close $channel
+    puts $record "session time [expr {[clock seconds] - $start}] s"
+    close $record
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+# routing of the nets whose pins changed
+# The global router follows only the nets that change in its session, so each listed net is taken off
+# one pin and put back after the incremental route has begun, and its old wire is removed.
+if {$step eq "route"} {
+    read_db $::env(ECO_IN)
+    set block [ord::get_db_block]
+    set names {}
+    foreach file $::env(ECO_NETS) {
+        set channel [open $file]
+        foreach name [split [read $channel] \n] {
+            if {$name ne ""} {
+                dict set names $name 1
+            }
+        }
+        close $channel
+    }
+    remove_fillers
+    set locked [lock_placed $block]
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+    set count 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr count
+    }
+    puts $record "\nroute: $count nets routed again"
+    flush $record
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_functional_drc.rpt -droute_end_iter 64 -verbose 1
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+            puts $record "  no wire: [$net getName]"
+        }
+    }
+    if {$unrouted} {
+        close $record
+        utl::error FLW 973 "eco_functional: $unrouted nets without wires after routing"
+    }
+    puts $record "session time [expr {[clock seconds] - $start}] s"
+    close $record
+    write_db $::env(ECO_OUT)
+    exit
+}
+
+utl::error FLW 974 "eco_functional: unknown step $step"
