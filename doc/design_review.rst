@@ -32,9 +32,9 @@ DR7    medium    An aborted record's last entries reached the store after the   
 DR8    medium    The logic band started near 64%, because the channels between          Channels count with the halos in the 53% rule                          floorplan and placement runs, floorplan
                  macro pairs were counted as free area                                                                                                         check script
 DR9    medium    Port registers inside the 80 ps domain skew could still sit 51 ps      Port registers within 25 ps of their clock's port-register mean        clock report and sign-off clocks check
-                 from their mean, beyond the 44 ps sign-off bar                                                                                                after the first tree (not yet run)
+                 from their mean, beyond the 44 ps sign-off bar                                                                                                in r13 and r14 (within 9.6 ps, r13)
 DR10   medium    Equal mean arrivals with 80 ps skew per domain gave 80 ps at one       Every crossing group balanced at its own leaves, each side within      arrival-difference report at SS and FF
-                 crossing pair, and cell padding left 12 ps more at FF                  25 ps of its mean, means within 20 ps                                  (not yet run)
+                 crossing pair, and cell padding left 12 ps more at FF                  25 ps of its mean, means within 20 ps                                  in r13 and r14 (pairs within 29.3 ps)
 DR11   medium    The 18-cycle latency had no reference word, and a slow edge            Latency counts from the qualifying word; stated in the                 front-end depth assertion and packer
                  crossed mid 4.5 words before it qualified                              specification                                                          write assertions, in every bench run
 DR12   none      889 - 445 - 27 ps leaves 417 ps against a 420 ps insertion at the      No change: port budgets count from the mean clock arrival at the       sign-off sdc and clocks checks

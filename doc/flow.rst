@@ -113,3 +113,44 @@ The session never extracts, because extraction drops the router's patch wires fr
 The four sessions then report the result again, and their figures after the hold ECO close the record.
 In r12 the route had left hold at -5.2 ps at FF on scan_in paths into two first-of-chain flops; 18 endpoints were below 5 ps and took 22 buffers.
 An incremental route of 327 hold buffers on r09 had not converged (575,979 violations at 30% of the first pass, where the unchanged routed database of r08 had 14). That session had extracted its database before routing, and extraction drops the patch wires, which is the likely cause; no run has tried it again that way to confirm it.
+
+Functional ECO
+==============
+
+A functional change after release 1.1 is made on release 1.1's final database, which ``make final`` still rebuilds from the frozen RTL and flow.
+Release 1.2, the APB access errors (interface description, Access errors), is the first.
+Its make file is ``flow/eco_apb_error.mk``, and its results lie under the flow variant ``apb_error``.
+
+=======================  ==========================================================================================
+step                     content
+=======================  ==========================================================================================
+patched copy             rtl/ and tb/ are copied to ``build/apb_error`` and ``eco/rtl.patch`` and ``eco/tb.patch``
+                         applied; ``scripts/eco_design.py`` writes the copy's design file
+synthesis                the copy with the flow's own synthesis settings, so that register names match
+                         (``1_2_yosys.v`` of the variant, sign-off's files.synth)
+report sessions          ``flow/eco_repair.tcl`` on the start database, four sessions, which also write its SPEF
+patch                    ``flow/eco_patch.py``: changed inputs found, fan-in cones copied, dead gates swept
+placement                ``flow/eco_functional.tcl`` step place: new cells next to their nets, all else locked
+hold                     the same script, step hold, at FF and SS in func and shift, 5 ps margin
+route                    step route: only the nets whose pins changed lose their wires and are routed again
+report sessions          the four sessions on the routed result; the slow func session swaps drivers of pins near
+                         the transition limit, and ``flow/eco_apply.tcl`` makes the swaps
+final                    the flow's final report, GDS and netlist, for the variant
+=======================  ==========================================================================================
+
+No tool computes a functional patch, so ``flow/eco_patch.py`` finds it by random simulation.
+Every register, macro and clock-gate input and every output port of the start database is compared with the new netlist over 4,096 patterns, drawn in four batches whose leaves are 1 with probability 0.5, 0.2, 0.8 and 0.05, so that a function that differs only on rare inputs still shows.
+Registers are matched by name, since both netlists come from the same synthesis settings, and the ports that scan rewires (``scan_out``) are left out.
+For each input that differs, the cone of the new netlist is copied from the input back to the first nets whose signature some net of the database already has, and the copy drives the input in place of its old net.
+A net with fewer than 24 ones or zeros in its signature is never taken as a match, because rare functions look alike.
+The gates that are then left without a load are removed, back to the first gate that still drives something.
+A second call compares the patched database with the new netlist again and stops the stage on any difference; sign-off's equiv check then proves the result.
+
+The new cells start at the mean position of the placed cells and ports on their nets and are legalized into free sites with every other cell locked.
+Hold is mended as in the ECO stage of the flow, with BUFx2 buffers inserted one at a time before each endpoint below the margin, but in both modes and at both corners, one session each.
+The hold sessions read the SPEF that the report sessions wrote of the start database, and a changed net, whose parasitics the timer drops, is timed without wire load, which is pessimistic for hold.
+The route session takes each listed net off one pin and puts it back after the incremental global route has begun, because the global router follows only the nets that change in its own session, and removes its old wire.
+No session of the ECO extracts the database it writes.
+
+The record of the run is ``build/flow/apb_error/record.txt`` with the sessions' figures before and after, the patch's placement and each hold buffer, and ``patch.json`` lists every cell added and removed and every net routed again.
+``scripts/eco_budget.py`` holds the patch to at most 100 cells added and 50 removed, and the patch and hold buffers together to 200 added, which sign-off's frozen figures count only in all.

@@ -50,7 +50,26 @@ APB
 The slave follows the AMBA APB protocol with wait states and error response.
 Read data, ``apb_pready`` and ``apb_pslverr`` come from registers, so every transfer takes at least the setup and the access cycle.
 Only word accesses are meaningful, and the two low address bits are ignored.
-An address outside the map reads 0, ignores writes and gives no error.
+
+Access errors
+-------------
+
+From release 1.2 the slave answers an access that the map does not allow with PSLVERR.
+The error comes with ``apb_pready`` in the same cycle as any other response, so no wait state is added.
+
+=====================================================  ========================================
+access                                                 outcome from release 1.2
+=====================================================  ========================================
+read or write of an offset outside the map             PSLVERR, read data 0, nothing changes
+(0x028 to 0xFFC)
+write to RECIPROCAL, IGNORED_STARTS, RECORDS,          PSLVERR, nothing changes
+DROPPED_WORDS or PARAMETERS
+read of CONTROL                                        reads 0, no error
+write to STATUS                                        write 1 to bit 2 clears request_lost, no error
+=====================================================  ========================================
+
+Every other outcome of the command table below stands.
+Release 1.1 gave no error for either kind of access: an offset outside the map read 0 and ignored writes, and a write to a read-only register was ignored.
 
 Register map
 ------------

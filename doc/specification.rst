@@ -167,6 +167,9 @@ where ``ui`` is the 24-bit register value, the nominal UI in units of 1/16,384 s
 A usable UI lies between one sample (ui = 16,384) and ui = 2^24 - 1, so R lies between 65,536 and 2^26 and fits 27 bits.
 A UI write while the divider is busy restarts it.
 
+From release 1.2 an APB access outside the map, or a write to a read-only register, completes with PSLVERR in the normal response cycle and changes nothing, and a read outside the map returns 0 (interface description, Access errors).
+Release 1.1 completed both without an error.
+
 ARM
 ---
 
@@ -509,3 +512,7 @@ RTL freeze
 
 The RTL is frozen at commit 9dcbbcc, whose netlist gives the outline above.
 A later change to rtl/ needs a reason from a timing or layout report, a review finding or a failing test, and the commit that makes it names that reason.
+
+Release 1.1 is signed off, and rtl/ and its flow stay as they are so that its database can be rebuilt.
+A functional change after it is made as an ECO on release 1.1's final database: the RTL and testbench changes are patches in eco/, applied to a copy under build/, and the layout change is a stage script on that database (implementation flow, Functional ECO).
+Release 1.2 is the first such ECO, the APB access errors above.

@@ -9,7 +9,7 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 The design is **signed off**: `make signoff` gives SIGNOFF PASS in the modes `func` and `shift` at SS, TT and FF, with 28 checks passed, and the project's own checks after it pass (7 of 7).
 That is run r13 (runs/r13_eco_hold.rst): r12, a clean checkout built with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from commit 8827ed1 and, from the clock tree on, commit d4790e2 (runs/r12_closure.rst), whose routed database went through the ECO stage of commit 7e66725 and then the final stage and sign-off.
 signoff/pending is empty.
-No single uninterrupted `make signoff` of the final commit has been run: its stages' inputs are those of r12 and r13, whose clone took the two commits mid-run, and make redid only the stages whose inputs had changed.
+r14 (runs/r14_release_1_1_confirmed.rst) then built a clean checkout of commit afcbc7c without interruption by `make signoff NUM_CORES=8` in 3 hours 3 minutes: SIGNOFF PASS with 29 checks passed and the record at 20 of 20 figures, the own checks 7 of 7, and every figure of the table below equal to r13's.
 
 The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
 
