@@ -222,8 +222,10 @@ if {$step eq "hold"} {
 }
 
 # routing of the nets whose pins changed
-# The global router follows only the nets that change in its session, so each listed net is taken off
-# one pin and put back after the incremental route has begun, and its old wire is removed.
+# The incremental global router routes only the nets that are created or connected in its own session,
+# and a net made by an earlier session kept no guides (r15: 27 nets left without wires). Each listed net
+# is therefore made again after the incremental route has begun: its pins move to a new net of the
+# same name, and the old net goes with its wire.
 if {$step eq "route"} {
     read_db $::env(ECO_IN)
     set block [ord::get_db_block]
@@ -242,25 +244,53 @@ if {$step eq "route"} {
     source $::env(FASTROUTE_TCL)
     global_route -start_incremental
     set count 0
-    foreach name [dict keys $names] {
+    foreach listed [dict keys $names] {
+        # the hold sessions give a net the name of an instance a suffix (flow/eco_repair.tcl)
+        set name $listed
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            continue
+            set name ${listed}_net
+            set net [$block findNet $name]
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {$net eq "NULL"} {
+            close $record
+            utl::error FLW 976 "eco_functional: listed net $listed is not in the database"
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
+        dict unset names $listed
+        dict set names $name 1
+        set fresh [odb::dbNet_create $block ${name}_eco_remade]
+        $fresh setSigType [$net getSigType]
+        foreach iterm [$net getITerms] {
             $iterm disconnect
-            $iterm connect $net
+            $iterm connect $fresh
         }
+        foreach bterm [$net getBTerms] {
+            $bterm connect $fresh
+        }
+        odb::dbNet_destroy $net
+        $fresh rename $name
         incr count
     }
     puts $record "\nroute: $count nets routed again"
     flush $record
     global_route -end_incremental
+
+    # a net without guides would be left unrouted by the detailed router
+    set unguided {}
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+            ![llength [$net getGuides]]} {
+            lappend unguided $name
+        }
+    }
+    if {[llength $unguided]} {
+        puts $record "  no guides: [join $unguided {, }]"
+        close $record
+        utl::error FLW 975 "eco_functional: [llength $unguided] nets without guides after the global route"
+    }
+    puts $record "global route: every listed net has guides"
+    flush $record
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_functional_drc.rpt -droute_end_iter 64 -verbose 1
     foreach inst $locked {
         $inst setPlacementStatus PLACED

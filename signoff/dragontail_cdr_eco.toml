@@ -15,7 +15,8 @@ gds = "${results}/6_final.gds"
 [frozen]
 start = "${start}"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 is a functional ECO of release 1.1's final database"
+except = ["_86870_", "_86871_", "_86872_", "_86873_", "_86874_"]
+reason = "release 1.2 is a functional ECO of release 1.1's final database; the five excepted cells formed the old next-state logic of u_apb_regs.apb_pslverr and were left without a load by the patch, which removed them (build/flow/apb_error/patch.json)"
 # ECO targets: the functional patch at most 100 cells added and 50 removed (own check, scripts/eco_budget.py),
 # with the hold buffers at most 200 cells added in all, and no start cell moved
 [[goal]]
