@@ -141,10 +141,12 @@ final                    the flow's final report, GDS and netlist, for the varia
 No tool computes a functional patch, so ``flow/eco_patch.py`` finds it by random simulation.
 Every register, macro and clock-gate input and every output port of the start database is compared with the new netlist over 4,096 patterns, drawn in four batches whose leaves are 1 with probability 0.5, 0.2, 0.8 and 0.05, so that a function that differs only on rare inputs still shows.
 Registers are matched by name, since both netlists come from the same synthesis settings, and the ports that scan rewires (``scan_out``) are left out.
-For each input that differs, the cone of the new netlist is copied from the input back to the first nets whose signature some net of the database already has, and the copy drives the input in place of its old net.
-A net with fewer than 24 ones or zeros in its signature is never taken as a match, because rare functions look alike.
+For each input that differs, the cone of the new netlist is copied from the input back to the first nets whose function some net of the database already has, and the copy drives the input in place of its old net.
+A net of the database with the same signature is reused only when exhaustive simulation over every assignment of the leaves of both cones, at most 18 of them, proves the two equal, and up to eight such candidates are tried.
+Random patterns alone are not enough: in r15 a reset ANDed with a condition that was 1 in all 4,096 patterns matched the reset, and sign-off's equiv check found the pslverr register different from the new netlist.
+A net with fewer than 24 ones or zeros in its signature is never a candidate.
 The gates that are then left without a load are removed, back to the first gate that still drives something.
-A second call compares the patched database with the new netlist again and stops the stage on any difference; sign-off's equiv check then proves the result.
+A second call compares the patched database with the new netlist again by random simulation and stops the stage on any difference, which screens the wiring of the patch; sign-off's equiv check then proves the result.
 
 The new cells start at the mean position of the placed cells and ports on their nets and are legalized into free sites with every other cell locked.
 Hold is mended as in the ECO stage of the flow, with BUFx2 buffers inserted one at a time before each endpoint below the margin, but in both modes and at both corners, one session each.

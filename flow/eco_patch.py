@@ -8,6 +8,7 @@ the patched database with the netlist again and fails on any difference.
 """
 import argparse
 import fnmatch
+import functools
 import glob
 import gzip
 import hashlib
@@ -29,6 +30,10 @@ MASK = (1 << WIDTH) - 1
 # a net whose signature has fewer ones or zeros than this is not taken as a match, because such rare
 # functions are too alike to tell apart by simulation
 MIN_MINORITY = 24
+# a match is proved by exhaustive simulation over at most this many leaves, from at most this many
+# candidates of the same signature
+MAX_SUPPORT = 18
+MAX_CANDIDATES = 8
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -129,8 +134,11 @@ class Logic:
         self.outputs = {}
         self.driver = {}
         self.values = {}
+        self.port_of_net = {}
+        self.functions = {}
 
     def index(self, functions):
+        self.functions = functions
         for name, (master, pins) in self.cells.items():
             cell = functions.get(master)
             for pin, net in pins.items():
@@ -139,6 +147,84 @@ class Logic:
                 output = pin in cell["outputs"] if cell else MACRO_OUTPUT.match(pin)
                 if output:
                     self.driver[net] = (name, pin)
+
+    def leaf_key(self, net):
+        """The key of a leaf net (port, register or macro output), or None for a gate output."""
+        if net in self.port_of_net:
+            return ("port", self.port_of_net[net]), False
+        if net in self.inputs:
+            return ("port", net), False
+        source = self.driver.get(net)
+        if source is None:
+            return None
+        name, pin = source
+        master = self.cells[name][0]
+        if master not in self.functions:
+            return ("macro", name, pin), False
+        if is_sequential(master, self.functions):
+            return ("reg", register_base(name)), pin.startswith("QN")
+        return None
+
+    def support(self, net, limit):
+        """The leaf keys of a net's cone, or None when there are more than limit of them."""
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current is None or current.startswith("1'"):
+                continue
+            seen.add(current)
+            leaf = self.leaf_key(current)
+            if leaf is not None:
+                leaves.add(leaf[0])
+                if len(leaves) > limit:
+                    return None
+                continue
+            source = self.driver.get(current)
+            if source is None:
+                raise SystemExit(f"eco_patch: net {current} has no driver")
+            master, pins = self.cells[source[0]]
+            stack.extend(pins.get(pin) for pin in self.functions[master]["inputs"])
+        return leaves
+
+    def exhaustive(self, net, variables, mask):
+        """The truth table of a net over the given leaf variables."""
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0"):
+                values[current] = 0
+                stack.pop()
+                continue
+            if current in ("1'b1", "1'h1"):
+                values[current] = mask
+                stack.pop()
+                continue
+            leaf = self.leaf_key(current)
+            if leaf is not None:
+                key, inverted = leaf
+                values[current] = variables[key] ^ mask if inverted else variables[key]
+                stack.pop()
+                continue
+            name, pin = self.driver[current]
+            master, pins = self.cells[name]
+            cell = self.functions[master]
+            pending = [pins.get(input_pin) for input_pin in cell["inputs"]
+                       if pins.get(input_pin) is not None and pins.get(input_pin) not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            scope = {"MASK": mask}
+            for input_pin in cell["inputs"]:
+                scope[input_pin] = values[pins[input_pin]] if pins.get(input_pin) is not None else 0
+            values[current] = eval(cell["compiled"][pin], scope) & mask
+            stack.pop()
+        return values[net]
 
     def evaluate(self, net, functions):
         if net in self.values:
@@ -253,6 +339,7 @@ def read_database(block, functions):
             continue
         if bterm.getIoType() == "INPUT":
             logic.inputs.add(net.getName())
+            logic.port_of_net[net.getName()] = bterm.getName()
             logic.values[net.getName()] = leaf_value(("port", bterm.getName()))
         else:
             logic.outputs[bterm.getName()] = net.getName()
@@ -292,6 +379,40 @@ def endpoints(logic, functions):
     for port, net in logic.outputs.items():
         points[("port", port, "")] = (None, net)
     return points
+
+
+@functools.lru_cache(maxsize=None)
+def truth_patterns(count):
+    """Truth-table patterns of count variables over every assignment, and the mask of all ones."""
+    width = 1 << count
+    mask = (1 << width) - 1
+    patterns = []
+    for index in range(count):
+        block = 1 << index
+        # ones in the upper half of every period of 2 * block bits
+        unit = ((1 << block) - 1) << block
+        patterns.append(unit * (mask // ((1 << (2 * block)) - 1)))
+    return patterns, mask
+
+
+def truth_variables(leaves):
+    patterns, mask = truth_patterns(len(leaves))
+    return dict(zip(sorted(leaves), patterns)), mask
+
+
+def exactly_equal(netlist, net, layout, candidate, limit):
+    """True when the two nets compute the same function of their leaves, over every assignment."""
+    leaves = netlist.support(net, limit)
+    if leaves is None:
+        return False
+    other = layout.support(candidate, limit)
+    if other is None:
+        return False
+    leaves |= other
+    if len(leaves) > limit:
+        return False
+    variables, mask = truth_variables(leaves)
+    return netlist.exhaustive(net, variables, mask) == layout.exhaustive(candidate, variables, mask)
 
 
 def main():
@@ -380,7 +501,8 @@ def main():
         ones = bin(value).count("1")
         if min(ones, WIDTH - ones) < MIN_MINORITY:
             continue
-        by_signature.setdefault(value, name)
+        by_signature.setdefault(value, []).append(name)
+    checked = {"proved": 0, "refuted": 0, "too_wide": 0}
 
     added = []
     connected = []
@@ -391,11 +513,16 @@ def main():
         """The database net that carries the netlist net's function, copying gates where needed."""
         if net in created_nets:
             return created_nets[net]
+        # A net of the database is reused only when it is proved equal over every assignment of the
+        # leaves of both cones, because random patterns miss a difference on rare inputs (r15: a reset
+        # AND a condition that was 1 in all 4,096 patterns matched the reset alone).
         value = netlist.evaluate(net, functions)
-        match = by_signature.get(value)
-        if match is not None:
-            created_nets[net] = block.findNet(match)
-            return created_nets[net]
+        for match in by_signature.get(value, [])[:MAX_CANDIDATES]:
+            if exactly_equal(netlist, net, layout, match, MAX_SUPPORT):
+                checked["proved"] += 1
+                created_nets[net] = block.findNet(match)
+                return created_nets[net]
+            checked["refuted" if netlist.support(net, MAX_SUPPORT) is not None else "too_wide"] += 1
         source = netlist.driver.get(net)
         if source is None or is_sequential(netlist.cells[source[0]][0], functions):
             raise SystemExit(f"eco_patch: no database net carries the leaf {net}")
@@ -472,11 +599,13 @@ def main():
     with open(args.nets, "w") as handle:
         handle.write("\n".join(touched) + "\n")
 
+    record["matches"] = checked
     record.update({"cells_added": added, "cells_removed": removed, "pins_connected": connected,
                    "nets_touched": touched})
     with open(args.record, "w") as handle:
         json.dump(record, handle, indent=1)
-    print(f"eco_patch: {len(added)} cells added, {len(removed)} removed, {len(connected)} pins connected")
+    print(f"eco_patch: {len(added)} cells added, {len(removed)} removed, {len(connected)} pins connected; "
+          f"{checked['proved']} nets reused, each proved over all assignments of its leaves")
     design.writeDb(args.out)
 
 
