@@ -242,7 +242,8 @@ def check_timing(case):
             beats, counters, model = evaluate(case.lines, case.configs, delay)
         except UncertainOutcome as error:
             raise SystemExit(f"{case.name}: landing delay {delay}: {error}")
-        result = (beats, counters)
+        records = [(record.half, record.start_cycle, record.entries) for record in model.records]
+        result = (beats, counters, records)
         if reference is None:
             reference = result
         elif result != reference:
@@ -251,7 +252,7 @@ def check_timing(case):
 
 
 def write_case(case):
-    beats, counters = check_timing(case)
+    beats, counters, records = check_timing(case)
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
 
@@ -267,6 +268,15 @@ def write_case(case):
     (folder / "info.hex").write_text("".join(f"{value:08x}\n" for value in info))
     (folder / "stim.hex").write_text("".join(f"{line.value:036x}\n" for line in case.lines))
     (folder / "expect.hex").write_text("".join(f"{beat_value(beat):019x}\n" for beat in beats))
+
+    # edge store contents, for the entry check
+    table = []
+    first = 0
+    for half, start, entries in records:
+        table.append(f"{half:08x}{start:08x}{first:08x}{len(entries):08x}\n")
+        first += len(entries)
+    (folder / "records.hex").write_text("".join(table))
+    (folder / "entries.hex").write_text("".join(f"{value:08x}\n" for _, _, entries in records for value in entries))
     return beats, counters
 
 

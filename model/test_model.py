@@ -519,3 +519,13 @@ def test_case_files_match_model(name):
     counters = model.counters
     assert info[3:6] == [counters.ignored_starts, counters.records, counters.dropped_words]
     assert all(record.cause is not None for record in model.records)
+
+    table = [int(text, 16) for text in (folder / "records.hex").read_text().split()]
+    entries = [int(text, 16) for text in (folder / "entries.hex").read_text().split()]
+    first = 0
+    assert len(table) == len(model.records)
+    for line, record in zip(table, model.records):
+        assert line == record.half << 96 | record.start_cycle << 64 | first << 32 | len(record.entries)
+        assert entries[first:first + len(record.entries)] == record.entries
+        first += len(record.entries)
+    assert len(entries) == first

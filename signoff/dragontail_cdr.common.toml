@@ -16,6 +16,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the entry format is part of the specification, and no port shows bit 29 (dropped) of a stored entry, so this
+# bench compares every write into the edge store macros with the model's entries
+[[extra_bench]]
+top = "edge_entries_tb"
+files = ["tb/edge_entries_tb.sv"]
+plusargs = ["+test=config", "+test=stress"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
