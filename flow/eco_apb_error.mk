@@ -8,14 +8,14 @@ ECO_TESTS = access_errors
 
 .PHONY: eco-source
 
-eco-source: $(ECO_COPY)/design.json
+eco-source: $(PROJECT_DIR)/$(ECO_COPY)/design.json
 
-$(ECO_COPY)/design.json: $(ECO_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/models/*.sv) \
+$(PROJECT_DIR)/$(ECO_COPY)/design.json: $(ECO_PATCHES) $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/tb/*.sv $(PROJECT_DIR)/tb/models/*.sv) \
 		$(PROJECT_DIR)/design.json $(PROJECT_DIR)/scripts/eco_design.py
-	rm -rf $(ECO_COPY)/rtl $(ECO_COPY)/tb
-	mkdir -p $(ECO_COPY)
-	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(ECO_COPY)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; done
+	rm -rf $(PROJECT_DIR)/$(ECO_COPY)/rtl $(PROJECT_DIR)/$(ECO_COPY)/tb
+	mkdir -p $(PROJECT_DIR)/$(ECO_COPY)
+	cp -r $(PROJECT_DIR)/rtl $(PROJECT_DIR)/tb $(PROJECT_DIR)/$(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(PROJECT_DIR)/$(ECO_COPY) < $$patch || exit 1; done
 	python3 $(PROJECT_DIR)/scripts/eco_design.py --design $(PROJECT_DIR)/design.json --copy $(ECO_COPY) \
 		$(addprefix --test ,$(ECO_TESTS)) --out $@
 
