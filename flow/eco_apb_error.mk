@@ -116,8 +116,10 @@ $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(FLOW_STAMPS)/eco_fu
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
+# The variant has no 5_route.sdc, from which the flow's final stage would copy 6_final.sdc.
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_1_fill.odb
-	$(call flow_time,eco final report and GDS) $(ORFS_ECO_LAYOUT) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call flow_time,eco final report and GDS) $(ORFS_ECO_LAYOUT) do-6_report do-gds
 	$(ORFS_ECO_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/final_names.tcl RUN_LOG_NAME_STEM=6_names \
 		FINAL_ODB=$(ECO_RESULTS)/6_final.odb FINAL_VERILOG=$(ECO_RESULTS)/6_final.v
 	grep -q "FLW-0940" $(FLOW_BUILD)/logs/asap7/dragontail_cdr/$(ECO_NAME)/6_names.log
