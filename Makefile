@@ -34,6 +34,12 @@ signoff: eco-final
 signoff-1.1: final
 	SIGNOFF_RELEASE=1.1 bash scripts/signoff.sh $(SIGNOFF_FLAGS)
 
+# picture of the ECO'd GDS
+.PHONY: eco-layout-picture
+eco-layout-picture:
+	klayout -zz -r flow/gds_picture.py -rd gds_path=$(ECO_RESULTS)/6_final.gds \
+		-rd lyp_path=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png_path=$(ECO_REPORTS)/6_final.png
+
 include flow/flow.mk
 include flow/eco_apb_error.mk
 include flow/views.mk

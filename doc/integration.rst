@@ -225,9 +225,13 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 6,606 flip-flops in all (r0
 The chains are assigned to ports by the position of their strips, so the clock of a given port index follows the placement (in r08 the pclk chain ends at ``scan_out[6]``, on an APB read-data register).
 The top can join the four engines' chains or bring them out separately; either way each engine's chains are clocked by its own ``clk_in`` pin.
 
-Shift timing is met in r13 at SS, TT and FF, with hold at +6.6, +4.2 and +1.8 ps.
-In that layout, however, the scan_en net reaches the 6,607 SE pins unbuffered, with a transition of about 250 ns, so its scan shift is not usable at speed.
-The flow now buffers scan_en, which no run has built yet.
+``scan_en`` reaches the 6,607 SE pins through a buffer tree of 8 levels with at most 62 loads a net (r12 placement).
+
+In ``shift`` every input has a minimum input delay of 0 from the mean clk_in arrival at the block's port registers, so the top must keep ``scan_in`` (and ``scan_en`` and ``test_mode``) stable until that arrival, which the written SDC of r08 resolves to 201.2 ps after the clk_in edge at the block's pin at FF and 291.3 ps at SS.
+The block's own margin on that requirement is its hold slack in ``shift``.
+Release 1.1 had +6.6, +4.2 and +1.8 ps at SS, TT and FF (r13 and r14), the last on ``scan_in[6]`` into the first flip-flop of its chain.
+Release 1.2 mends every endpoint below 5 ps at FF and SS in both modes, and its worst hold in ``shift`` is +5.4 ps at FF on a path that does not start at a port, so every ``scan_in`` path has at least that (r15).
+Flat timing at the top reads hold inside a block a few picoseconds worse than the block alone, so the top should not spend this margin.
 
 Power
 =====
