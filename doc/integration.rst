@@ -4,7 +4,7 @@ dragontail-cdr integration manual
 
 dragontail-cdr is delivered as one flat hard block, ``dragontail_cdr``, of 233.226 x 145.800 um in ASAP7.
 An acquisition ASIC carries four of them, one for each input channel, each with its own ADC word, TIE stream and APB slave.
-Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, r10, the first closure run, or r13, the signed-off layout.
+Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, r10, the first closure run, r13, release 1.1's signed-off layout, or r15, the release 1.2 ECO on it.
 Figures of r08 and r10 stand where the final run has not been read for them.
 
 Views
@@ -296,7 +296,7 @@ Clock ports keep their clock-tree arcs.
 In ``func`` the scan ports reach chains of the divided clocks and of pclk, which the model relates to clk_in, so they keep their raw arcs, are left out of the comparison and must not be timed from the model.
 The unused APB address bits 1:0 and data bits 31:24 reach no cell and have no arc.
 
-On r13's database the largest shift is 55.9 ps at SS and 32.8 ps at FF, on 271 ports, and ``make views-check`` then finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners (r11's database: 53.7 and 31.9 ps).
+The views are written from release 1.2's ECO'd database. On it (r15) the largest shift is 55.9 ps at SS and 32.8 ps at FF, on 271 ports, as on r13's, and ``make views-check`` then passes 7 of 7 items and finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners (r11's database: 53.7 and 31.9 ps).
 That comparison is made under the same constraints as the shifts, so it shows that the written files, read with ``-max`` and ``-min``, give the block's figures, and not that they hold at other port loads or input transitions.
 The Liberty area (the cells and macros, 21,391 um2) is not the outline.
 

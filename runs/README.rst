@@ -22,6 +22,8 @@ r10  de5481f  GDS, sign-off       +13.2 ps, met       met                +2.6 ps
 r11  1f81569  final stage again   as r10             as r10             as r10        as r10      0           r10's layout, patch wires restored
 r12  d4790e2  GDS, sign-off       +16.2 ps, met       met                -5.2 ps       0           0           54,018 standard cells, 7,307 um2
 r13  7e66725  ECO, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, 7,309 um2
+r14  afcbc7c  GDS, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, as r13
+r15  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps       0           0           54,065 standard cells, 7,311 um2
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -36,3 +38,5 @@ r10 was the closure run from a clean checkout: timing met in both modes at all t
 r11 took r10's routed database through the corrected ECO stage and the final stage, and ran sign-off's routing, drc and lvs checks on it.
 r12 was the closure run from a clean checkout with the pinned outline and scan_en free, and with the SRAM clock buffers and root trim of commit d4790e2 from the clock tree on: the clock report and goals passed, and hold on two scan input paths and 8 transitions failed.
 r13 took r12's routed database through the ECO stage with hold buffers and driver swaps, and through the final stage and sign-off.
+r14 built release 1.1 (commit afcbc7c) from a clean checkout without interruption and confirmed r13's figures.
+r15 developed release 1.2's functional ECO on r13's final database in a working build; its first try left 27 nets unrouted and reused a wrong net, and its second, with the fixes of commits 14a8edc and ac76ccc, passed sign-off.

@@ -4,22 +4,60 @@ dragontail-cdr is the clock-recovery and time-interval-error (TIE) engine of one
 It takes sixteen 8-bit ADC samples per clk_in cycle, times every hysteresis-qualified edge to 1/64 sample, stores records of up to 4,096 edges in two ping-pong halves, runs a second-order golden PLL over each record on clk_div4 and streams one 16-bit TIE per edge over AXI4-Stream.
 It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram macros, built with OpenROAD-flow-scripts.
 
-![final layout](runs/r13_final.png)
+![final layout of release 1.2](runs/r15_final.png)
 
-The design is **signed off**: `make signoff` gives SIGNOFF PASS in the modes `func` and `shift` at SS, TT and FF, with 28 checks passed, and the project's own checks after it pass (7 of 7).
-That is run r13 (runs/r13_eco_hold.rst): r12, a clean checkout built with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from commit 8827ed1 and, from the clock tree on, commit d4790e2 (runs/r12_closure.rst), whose routed database went through the ECO stage of commit 7e66725 and then the final stage and sign-off.
+Release 1.2 passes sign-off: r15 (runs/r15_eco_trial.rst), the release 1.2 ECO made on release 1.1's final database in a working build, gave SIGNOFF PASS for the ECO'd layout in the modes `func` and `shift` at SS, TT and FF with 30 checks passed, and the project's own checks after it pass (8 of 8).
+`make signoff` builds the same from a clean checkout: release 1.1's database, the ECO on it, sign-off and the own checks.
 signoff/pending is empty.
+
+## Release 1.2: APB access errors
+
+From release 1.2 an APB read or write of an offset outside the register map (0x028 to 0xFFC) and a write to a read-only register complete with PSLVERR in the normal response cycle, and change nothing (doc/interface.rst, Access errors).
+Release 1.1 completed both without an error.
+
+The change is a functional ECO on release 1.1's final database, and rtl/, tb/ and release 1.1's flow stay as they were, so `make final` still rebuilds release 1.1.
+The RTL and testbench changes are eco/rtl.patch and eco/tb.patch, which make applies to a copy under build/apb_error.
+The copy is synthesised with the flow's own settings, and flow/eco_patch.py copies the one changed register input's fan-in cone into the routed database, reusing only nets proved equal, and removes the gates left without a load.
+flow/eco_functional.tcl places the new cells with every other cell locked, adds hold buffers at FF and SS in both modes and routes only the changed nets (doc/flow.rst, Functional ECO).
+signoff/dragontail_cdr_eco.toml judges the result with the same locked limits, a [frozen] table on release 1.1's final database and the ECO's own goals.
+
+| ECO target | limit | measured | run, commit |
+|---|---|---|---|
+| cells added by the functional patch | at most 100 | 17 (`scripts/eco_budget.py`) | r15, 3547aec |
+| cells removed by the functional patch | at most 50 | 5, the old next-state logic of `u_apb_regs.apb_pslverr`, listed under `except` | r15, 3547aec |
+| cells added in all, with the hold buffers (sign-off `frozen`, `goals`) | at most 200 | 30: 17 of the patch and 13 hold buffers, all in `shift` at FF | r15, 3547aec |
+| start cells moved | 0 | 0; [frozen] passes 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r15, 3547aec |
+| cells resized, nets routed again | recorded | 0 resized; 63 nets routed again by the ECO, sign-off counts 107 nets whose wires differ from release 1.1's | r15, 3547aec |
+| clock report and crossing pairs of the ECO'd layout (own checks) | 420, 80, 80 ps; groups 25 / 20 ps | insertion 345.2 ps at SS and 243.8 ps at FF, skew 32.9 and 25.3 ps, 9,653 crossing pairs within 29.9 and 18.9 ps, 0 of 14 groups over, port registers within 9.6 ps | r15, 3547aec |
+| SLVT share, outline and utilization of the ECO'd layout (own check) | at most 28% | 6,444 of 54,065 standard cells SLVT (11.9%), the same outline, 56.5% of the free core | r15, 3547aec |
+| hand-off views of the ECO'd database read back (`make views-check`) | all | 7 of 7 items; both Liberty models within 0.0 ps of the block's 542 derated port slacks | r15's database, d44fb9d |
+| new rule in the bench, and the bench on release 1.1's RTL | passes, and fails on 1.1 | `access_errors` passes on the patched RTL and the ECO'd netlist; on release 1.1's RTL it fails with `unmapped offset: write of 0x028 completed without PSLVERR` | runs/r15_eco_trial.rst |
+
+Timing of the ECO'd layout from sign-off, and release 1.1's (r13, r14) before it:
+
+| mode, check | release 1.1, SS / TT / FF | release 1.2, SS / TT / FF | run, commit |
+|---|---|---|---|
+| func, setup | +16.1 / +146.5 / +197.9 ps | +15.5 / +146.5 / +197.7 ps | r15, 3547aec |
+| func, hold | +20.1 / +13.7 / +5.4 ps | +16.5 / +13.5 / +5.4 ps | r15, 3547aec |
+| shift, setup | +4,939.3 ps at SS | +4,949.8 ps at SS | r15, 3547aec |
+| shift, hold | +6.6 / +4.2 / +1.8 ps | +16.7 / +10.5 / +5.4 ps | r15, 3547aec |
+
+Sign-off of the ECO'd layout (r15, commit 3547aec) passed 30 checks with none open: equiv (6,618 registers' next states proved equal to the patched copy's netlist), rtl, gatesim (18 of 18 runs, `access_errors` among them), bench (13 of 13), crossings, structure, electrical, routing (0 router violations), drc, lvs, frozen, goals and record.
+Its other figures are within 0.1% of release 1.1's: 54,065 standard cells of 7,310.8 um2, 336,768 um of wire, 92.4 mW, IR drop 1.48%, the same die of 34,004 um2.
+Mutants reached 30 of 30 with the edge-store entry bench (96.7% by the design's own bench) and 17 of 20 in control, and coverage 99.3% of lines and 98.8% of branches, on the patched design.
+
+## Release 1.1
+
+Release 1.1 (tag `v1.1`) was signed off: `make signoff-1.1` gives SIGNOFF PASS in the modes `func` and `shift` at SS, TT and FF, with 28 checks passed, and the project's own checks after it pass (7 of 7).
+That is run r13 (runs/r13_eco_hold.rst): r12, a clean checkout built with `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from commit 8827ed1 and, from the clock tree on, commit d4790e2 (runs/r12_closure.rst), whose routed database went through the ECO stage of commit 7e66725 and then the final stage and sign-off.
 r14 (runs/r14_release_1_1_confirmed.rst) then built a clean checkout of commit afcbc7c without interruption by `make signoff NUM_CORES=8` in 3 hours 3 minutes: SIGNOFF PASS with 29 checks passed and the record at 20 of 20 figures, the own checks 7 of 7, and every figure of the table below equal to r13's.
-
-The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze).
-
-## Release
-
-Release 1.0 (tag `v1.0`) was the layout of r10 and was not signed off; its failures and their fixes are in runs/r10_closure.rst and runs/r12_closure.rst.
-Release 1.1 is the commit tagged `v1.1`, and its database is r13's 6_final.odb.
+Its database is r13's 6_final.odb, which is the start of the release 1.2 ECO.
 `signoff run signoff/dragontail_cdr.toml --release` on r13's layout gave SIGNOFF PASS with 29 checks passed, with the pending list empty: once at commit 781ebc6, whose runs/signoff.csv still held r10's figures, and again at commit 85f0eab with r13's, its record check finding all 20 recorded figures within their tolerances both times.
 
-## Targets and measured results
+Release 1.0 (tag `v1.0`) was the layout of r10 and was not signed off; its failures and their fixes are in runs/r10_closure.rst and runs/r12_closure.rst.
+The RTL is frozen at commit 9dcbbcc (doc/specification.rst, RTL freeze), and release 1.2 changes it only by a patch in eco/.
+
+## Targets and measured results of release 1.1
 
 Every figure is from r13's sign-off (commit 7e66725 for the ECO stage, d4790e2 for the clock tree and route) unless the row says otherwise.
 
@@ -74,54 +112,62 @@ The simulation has no cell delays (`scripts/four_state.sh`, r13, 7e66725), and t
 |---|---|
 | doc/ | specification, interface description, design review, implementation flow, integration manual |
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | top-level testbench, the four-state and scan benches, and the macro simulation models |
+| tb/ | top-level testbench, the edge-store entry bench, the four-state and scan benches, and the macro simulation models |
+| eco/ | the RTL and testbench patches of release 1.2, which make applies to a copy under build/apb_error |
 | model/ | bit-exact reference model, its tests and the case generator |
 | tests/cases/ | generated bench cases and the flow checks' bad inputs |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's SDC built on func |
-| flow/ | OpenROAD-flow-scripts configuration, stage hooks, floorplan, power grid, scan stitch, clock trunk and balancing, hold sessions, ECO stage, hand-off views |
+| flow/ | OpenROAD-flow-scripts configuration, stage hooks, floorplan, power grid, scan stitch, clock trunk and balancing, hold sessions, ECO stage, release 1.2's functional ECO, hand-off views |
 | scripts/ | CI and sign-off drivers, the floorplan, scan, final-layout and clock checks, and the simulations |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| signoff/ | sign-off configurations of release 1.1 and of the release 1.2 ECO with their common part, locked limits and the pending list |
 | runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv |
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Icarus Verilog, Verilator, KLayout, Python 3.11 with pytest, and the ASAP7 kit of the flow.
-Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr.toml` signs the block off.
+Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr_eco.toml` signs release 1.2 off, and of `signoff/dragontail_cdr.toml` release 1.1.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off lock, design, bench, mutants and coverage, the flow through global placement with its checks, sign-off's early checks on the placed database, and the floorplan and scan check; it ends with a line `N passed, M failed` |
-| `make signoff` | the whole flow to GDS, then `scripts/signoff.sh`: the sign-off command in both modes at both corners, the clock report and crossing summary, the final-layout check and the four-state and scan shift simulations of the final layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make ci` | the test command: model tests, sign-off lock, design, bench, mutants and coverage, the flow through global placement with its checks, sign-off's early checks on the placed database, the floorplan and scan check, and the patched copy's lock, design and bench; it ends with a line `N passed, M failed` |
+| `make signoff` | release 1.1's flow to GDS, the release 1.2 ECO on its final database, then `scripts/signoff.sh`: the sign-off command in both modes at both corners, the clock report and crossing summary, the final-layout check, the patch size check and the four-state and scan shift simulations of the ECO'd layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff-1.1` | the same for release 1.1's own final layout and configuration |
+| `make eco-source`, `eco-synth`, `eco-functional`, `eco-final` | the release 1.2 ECO step by step: the patched copy, its synthesis, the patch, placement, hold and route on release 1.1's final database, and the final stage of the variant apb_error |
+| `make eco-cases` | the patch size check and the patch comparison, each on its bad input |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage under build/flow (doc/flow.rst); a stage reruns when the content of its inputs changes |
 | `make place-report`, `cts-report`, `grt-report`, `route-report` | timing of a stage at SS and FF, one corner a session |
 | `make clock-report` | insertion, skew, crossing pairs and groups and port registers at SS and FF, from the extraction read back as SPEF (CLOCK_DB, by default the final database) |
 | `make crossing-skew`, `make crossing-summary` | the clock arrival difference of every crossing pair at SS and FF against 80 ps, with the clock reports or from the ones already written |
-| `make views`, `make views-check`, `make views-cases` | the hand-off views from the final database (doc/integration.rst), their read-backs, and each read-back on its bad input |
+| `make views`, `make views-check`, `make views-cases` | the hand-off views from the ECO'd final database (doc/integration.rst), their read-backs, and each read-back on its bad input |
 | `make check-final` | SLVT share, outline, utilization and instance count of the final database (FINAL_DB) |
 | `make check-floorplan`, `make check-cases` | the floorplan and scan check, and every own check on its bad input under tests/cases/flow |
 | `make layout-picture` | a picture of the final GDS |
 | `make cases` | regenerates tests/cases from the reference model |
 | `scripts/four_state.sh rtl` or `scripts/four_state.sh NETLIST or ODB` | the four-state reset simulation in Icarus |
 | `scripts/scan_shift.sh [NETLIST or ODB] [STITCH_REPORT]` | shifts patterns through every scan chain |
-| `make function` | sign-off's function checks alone |
+| `make function`, `make function-eco` | sign-off's function checks alone, of release 1.1 and of the patched copy |
 
 build/ is a link to a folder under /var/cache on the machine that runs the flow, so a fresh checkout starts empty.
-On 8 threads the stages took about 2 hours 6 minutes from a clean checkout to GDS in r12 (71 minutes of it in detailed routing), the ECO stage with its hold route 69 minutes in r13, and sign-off about 35 minutes.
+On 8 threads release 1.1's stages took about 2 hours 6 minutes from a clean checkout to GDS in r12 (71 minutes of it in detailed routing) and its ECO stage with the hold route 69 minutes in r13; r14 took 3 hours 3 minutes for all of `make signoff`.
+The release 1.2 ECO took about 69 minutes in r15 on 6 threads, 52 of them in the detailed route of the changed nets, and its sign-off 39 minutes.
 
 ## Open items
 
 signoff/pending is empty. What stays weak, as read from the runs:
 
-- Hold margins at FF are small: +1.8 ps in `shift` (scan_in[6] into the first flop of a chain) and +5.4 ps in `func`. The ECO stage mends endpoints below 5 ps in `func` only, so `shift` is left to the hold sessions before routing.
-- An ECO route costs about 50 minutes, because the detailed router's first passes go over the whole die even for 40 nets (r13).
+- An ECO route costs about 50 minutes (52 minutes in r15 for 63 nets), because the detailed router's first passes go over the whole die however few nets changed.
+- The patch finder proves each reused net by exhaustive simulation over at most 18 leaves; a wider cone is copied gate by gate, so a larger change than this one can cost more cells than a tool that proves equivalence symbolically would.
+- Its own screen after the patch is random simulation, which missed the wrong patch of r15's first try; only sign-off's equiv check proves the result.
 - The Liberty models agree with the block exactly at the port constraints they were shifted to, and no check compares them at other port loads or input transitions.
 - SRAM timing rests on typical-only views with a 10% derate (doc/integration.rst, SRAM models).
 
-Four mutants survive sign-off's mutant check, and none of them changes a port within the specification:
+Three mutants survive the design's own bench in sign-off's mutant check, and none of them changes a port within the specification:
 
-- the dropped flag of a stored entry (bit 29) is never read, because the loop reads only the time field and the trailer's flag takes another path,
 - the load enable of the edge store's read register only skips loads in cycles in which the loop does not sample it,
 - the clear of the APB decode flag matters only for a setup phase longer than one cycle, which the APB protocol does not allow,
 - the clk_in side's wait for the snapshot request to be seen low after a reset only delays the next snapshot by one pclk cycle.
+
+A fourth, the dropped flag of a stored entry (bit 29) stuck at 0, shows at no port, because the loop reads only the time field and the trailer's flag takes another path.
+The edge-store entry bench (tb/edge_entries_tb.sv) compares every entry written into the edge store's macros with the model's and catches it; it is sign-off's extra bench, which counts for mutants and coverage but not at a release, and it reaches the macros by a bind, which the design check does not examine.
