@@ -42,6 +42,49 @@ Try 2: sign-off passes
 
 The second try ran the whole ECO stage again from release 1.1's final database: the patch of 17 cells, the same 13 hold buffers in ``shift`` at FF, and a route of the 63 changed nets in 52 minutes (violations 140, 49, 61, 0), after which every listed net had wires.
 No pin was left near the transition limit, so the slow session swapped no driver.
+The patch and the hold buffers, from the stage's patch.json and record.txt (nets are those of the database)::
+
+    added   apb_error_cell_0   OR5x1_ASAP7_75t_SL     A=_26457_ B=_26460_ C=_26463_ D=_26478_ E=_26491_ -> apb_error_net_0
+    added   apb_error_cell_1   AOI21x1_ASAP7_75t_L    A1=_26493_ A2=apb_error_net_0 B=u_apb_regs.status\[3\] -> apb_error_net_1
+    added   apb_error_cell_2   INVx1_ASAP7_75t_L      A=apb_error_net_1 -> apb_error_net_2
+    added   apb_error_cell_3   OR3x1_ASAP7_75t_L      A=net178 B=net177 C=_26502_ -> apb_error_net_3
+    added   apb_error_cell_4   INVx1_ASAP7_75t_L      A=apb_error_net_3 -> apb_error_net_4
+    added   apb_error_cell_5   AND2x2_ASAP7_75t_L     A=net209 B=_26499_ -> apb_error_net_5
+    added   apb_error_cell_6   NOR2x1_ASAP7_75t_L     A=net5990 B=net176 -> apb_error_net_6
+    added   apb_error_cell_7   AND3x1_ASAP7_75t_L     A=apb_error_net_4 B=apb_error_net_5 C=apb_error_net_6 -> apb_error_net_7
+    added   apb_error_cell_8   MAJx2_ASAP7_75t_L      A=net185 B=net196 C=apb_error_net_2 -> apb_error_net_8
+    added   apb_error_cell_9   OR2x2_ASAP7_75t_L      A=net176 B=net209 -> apb_error_net_9
+    added   apb_error_cell_10  AO21x1_ASAP7_75t_L     A1=net178 A2=apb_error_net_9 B=net177 -> apb_error_net_10
+    added   apb_error_cell_11  OR2x2_ASAP7_75t_SL     A=net5990 B=net176 -> apb_error_net_11
+    added   apb_error_cell_12  BUFx2_ASAP7_75t_SL     A=apb_error_net_11 -> apb_error_net_12
+    added   apb_error_cell_13  AO21x1_ASAP7_75t_L     A1=net209 A2=apb_error_net_12 B=net178 -> apb_error_net_13
+    added   apb_error_cell_14  AO21x1_ASAP7_75t_L     A1=apb_error_net_10 A2=apb_error_net_13 B=_26502_ -> apb_error_net_14
+    added   apb_error_cell_15  AO222x2_ASAP7_75t_L    A1=_44522_ A2=apb_error_net_2 B1=apb_error_net_7 B2=apb_error_net_8 C1=apb_error_net_14 C2=_26499_ -> apb_error_net_15
+    added   apb_error_cell_16  AND2x2_ASAP7_75t_L     A=_26667_ B=apb_error_net_15 -> apb_error_net_16
+    removed _86874_            AND2x2_ASAP7_75t_L     inputs _26667_ _44526_, output _08710_
+    removed _86873_            AO21x1_ASAP7_75t_L     inputs _26494_ _44522_ _44525_, output _44526_
+    removed _86872_            AOI21x1_ASAP7_75t_L    inputs _26504_ _44523_ _44524_, output _44525_
+    removed _86871_            NAND2x1_ASAP7_75t_L    inputs _26494_ net196, output _44524_
+    removed _86870_            OAI21x1_ASAP7_75t_L    inputs _26494_ net185 net196, output _44523_
+    pin     u_apb_regs.apb_pslverr$_SDFF_PN0_/D: _08710_ -> apb_error_net_16
+    hold    u_apb_regs.ui_q[0]$_SDFFE_PN0P_/D: 1.1 ps, 1 BUFx2, 10.9 ps before routing
+    hold    u_apb_regs.gains_q[0]$_SDFFE_PN0P_/D: 1.1 ps, 1 BUFx2, 11.0 ps before routing
+    hold    u_apb_regs.apb_prdata[6]$_SDFF_PN0_/SI: 1.8 ps, 1 BUFx2, 8.5 ps before routing
+    hold    u_apb_regs.gains_q[1]$_SDFFE_PN0P_/D: 2.6 ps, 1 BUFx2, 12.5 ps before routing
+    hold    u_apb_regs.levels_q[0]$_SDFFE_PN0P_/D: 3.0 ps, 1 BUFx2, 12.5 ps before routing
+    hold    u_apb_regs.levels_q[5]$_SDFFE_PN1P_/D: 3.7 ps, 1 BUFx2, 12.3 ps before routing
+    hold    u_apb_regs.levels_q[23]$_SDFFE_PN1P_/D: 4.0 ps, 1 BUFx2, 13.2 ps before routing
+    hold    u_apb_regs.gains_q[5]$_SDFFE_PN1P_/D: 4.1 ps, 1 BUFx2, 13.3 ps before routing
+    hold    u_apb_regs.levels_q[21]$_SDFFE_PN1P_/D: 4.4 ps, 1 BUFx2, 13.6 ps before routing
+    hold    u_apb_regs.levels_q[15]$_SDFFE_PN1P_/D: 4.4 ps, 1 BUFx2, 12.9 ps before routing
+    hold    u_apb_regs.levels_q[1]$_SDFFE_PN0P_/D: 4.6 ps, 1 BUFx2, 14.4 ps before routing
+    hold    u_apb_regs.ui_q[1]$_SDFFE_PN0P_/D: 4.7 ps, 1 BUFx2, 14.5 ps before routing
+    hold    u_apb_regs.levels_q[6]$_SDFFE_PN1P_/D: 4.9 ps, 1 BUFx2, 14.0 ps before routing
+
+The AND gate's input ``_26667_`` is the APB reset, and the OR5 gathers the command-error terms, whose cone was too wide to prove as a whole, from five nets that were proved.
+The hold session read the twelve APB register inputs at 1.1 to 4.9 ps, most likely because nets that the patch touched lose their parasitics in that session, which makes hold pessimistic; no run has confirmed the cause, and with one BUFx2 each they cost 12 cells of the 200.
+Release 1.1's sign-off had no hold path in ``shift`` at FF below +1.8 ps.
+
 The ECO's own sessions, extracted, read before and after (ps):
 
 ===========  =======================  =======================
