@@ -57,16 +57,14 @@ Access errors
 From release 1.2 the slave answers an access that the map does not allow with PSLVERR.
 The error comes with ``apb_pready`` in the same cycle as any other response, so no wait state is added.
 
-=====================================================  ========================================
-access                                                 outcome from release 1.2
-=====================================================  ========================================
-read or write of an offset outside the map             PSLVERR, read data 0, nothing changes
-(0x028 to 0xFFC)
-write to RECIPROCAL, IGNORED_STARTS, RECORDS,          PSLVERR, nothing changes
-DROPPED_WORDS or PARAMETERS
-read of CONTROL                                        reads 0, no error
-write to STATUS                                        write 1 to bit 2 clears request_lost, no error
-=====================================================  ========================================
+=====================================================================================  ==============================================
+access                                                                                 outcome from release 1.2
+=====================================================================================  ==============================================
+read or write of an offset outside the map (0x028 to 0xFFC)                            PSLVERR, read data 0, nothing changes
+write to RECIPROCAL, IGNORED_STARTS, RECORDS, DROPPED_WORDS or PARAMETERS              PSLVERR, nothing changes
+read of CONTROL                                                                        reads 0, no error
+write to STATUS                                                                        write 1 to bit 2 clears request_lost, no error
+=====================================================================================  ==============================================
 
 Every other outcome of the command table below stands.
 Release 1.1 gave no error for either kind of access: an offset outside the map read 0 and ignored writes, and a write to a read-only register was ignored.

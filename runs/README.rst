@@ -19,7 +19,7 @@ r07  9dcbbcc  clock tree          +2.5 ps, placed     met, placed        RSZ-006
 r08  3520bb1  GDS, sign-off       -8.0 / -8.3 ps      met                -11.5 ps      0           2 markers   58,361 standard cells, 7,636 um2
 r09  0e21d78  GDS, ECO trial      -14.4 / -22.6 ps    met                -4.7 ps       0           2 markers   52,866 standard cells on r08's placement
 r10  de5481f  GDS, sign-off       +13.2 ps, met       met                +2.6 ps       0           0 (router)  54,275 standard cells, 7,319 um2
-r11  1f81569  final stage again   as r10             as r10             as r10        as r10      0           r10's layout, patch wires restored
+r11  1f81569  final stage again   as r10              as r10             as r10        as r10      0           r10's layout, patch wires restored
 r12  d4790e2  GDS, sign-off       +16.2 ps, met       met                -5.2 ps       0           0           54,018 standard cells, 7,307 um2
 r13  7e66725  ECO, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, 7,309 um2
 r14  afcbc7c  GDS, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, as r13

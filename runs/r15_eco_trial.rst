@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r15: the release 1.2 ECO tried on release 1.1's layout
-=====================================================
+======================================================
 
 r15 developed the ECO stage of release 1.2 (implementation flow, Functional ECO) on r13's final database, which is release 1.1's (r14 rebuilt it with every figure equal), in a working build on 6 threads.
 It ran twice, and each try ended in a fault that the second one fixes.
