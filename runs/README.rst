@@ -3,8 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record here.
-runs/signoff.csv holds the main figures of r13 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 and r13.
+runs/signoff.csv holds the main figures of r16 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -24,6 +24,7 @@ r12  d4790e2  GDS, sign-off       +16.2 ps, met       met                -5.2 ps
 r13  7e66725  ECO, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, 7,309 um2
 r14  afcbc7c  GDS, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, as r13
 r15  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps       0           0           54,065 standard cells, 7,311 um2
+r16  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps       0           0           54,065 standard cells, 7,311 um2
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -40,3 +41,4 @@ r12 was the closure run from a clean checkout with the pinned outline and scan_e
 r13 took r12's routed database through the ECO stage with hold buffers and driver swaps, and through the final stage and sign-off.
 r14 built release 1.1 (commit afcbc7c) from a clean checkout without interruption and confirmed r13's figures.
 r15 developed release 1.2's functional ECO on r13's final database in a working build; its first try left 27 nets unrouted and reused a wrong net, and its second, with the fixes of commits 14a8edc and ac76ccc, passed sign-off.
+r16 made release 1.2 from a clean checkout by make signoff with --record and gave SIGNOFF PASS with r15's figures.

@@ -6,8 +6,8 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 
 ![final layout of release 1.2](runs/r15_final.png)
 
-Release 1.2 passes sign-off: r15 (runs/r15_eco_trial.rst), the release 1.2 ECO made on release 1.1's final database in a working build, gave SIGNOFF PASS for the ECO'd layout in the modes `func` and `shift` at SS, TT and FF with 30 checks passed, and the project's own checks after it pass (8 of 8).
-`make signoff` builds the same from a clean checkout: release 1.1's database, the ECO on it, sign-off and the own checks.
+Release 1.2 is **signed off**: in r16 (runs/r16_release_1_2.rst), a clean checkout of commit 3547aec, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` made the release 1.2 ECO on release 1.1's final database and gave SIGNOFF PASS for the ECO'd layout in the modes `func` and `shift` at SS, TT and FF, with 29 checks passed and the figures recorded in runs/signoff.csv, and the project's own checks after it pass (8 of 8).
+r15 (runs/r15_eco_trial.rst), the same ECO in a working build, gave the same figures, and `signoff run signoff/dragontail_cdr_eco.toml --release` on its layout passed with 30 checks and the pending list empty.
 signoff/pending is empty.
 
 ## Release 1.2: APB access errors
@@ -23,13 +23,13 @@ signoff/dragontail_cdr_eco.toml judges the result with the same locked limits, a
 
 | ECO target | limit | measured | run, commit |
 |---|---|---|---|
-| cells added by the functional patch | at most 100 | 17 (`scripts/eco_budget.py`) | r15, 3547aec |
-| cells removed by the functional patch | at most 50 | 5, the old next-state logic of `u_apb_regs.apb_pslverr`, listed under `except` | r15, 3547aec |
-| cells added in all, with the hold buffers (sign-off `frozen`, `goals`) | at most 200 | 30: 17 of the patch and 13 hold buffers, all in `shift` at FF | r15, 3547aec |
-| start cells moved | 0 | 0; [frozen] passes 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r15, 3547aec |
-| cells resized, nets routed again | recorded | 0 resized; 63 nets routed again by the ECO, sign-off counts 107 nets whose wires differ from release 1.1's | r15, 3547aec |
-| clock report and crossing pairs of the ECO'd layout (own checks) | 420, 80, 80 ps; groups 25 / 20 ps | insertion 345.2 ps at SS and 243.8 ps at FF, skew 32.9 and 25.3 ps, 9,653 crossing pairs within 29.9 and 18.9 ps, 0 of 14 groups over, port registers within 9.6 ps | r15, 3547aec |
-| SLVT share, outline and utilization of the ECO'd layout (own check) | at most 28% | 6,444 of 54,065 standard cells SLVT (11.9%), the same outline, 56.5% of the free core | r15, 3547aec |
+| cells added by the functional patch | at most 100 | 17 (`scripts/eco_budget.py`) | r16, 3547aec |
+| cells removed by the functional patch | at most 50 | 5, the old next-state logic of `u_apb_regs.apb_pslverr`, listed under `except` | r16, 3547aec |
+| cells added in all, with the hold buffers (sign-off `frozen`, `goals`) | at most 200 | 30: 17 of the patch and 13 hold buffers, all in `shift` at FF | r16, 3547aec |
+| start cells moved | 0 | 0; [frozen] passes 7 of 7 items (ports, pins, pin order, outline, placement, clock tree) | r16, 3547aec |
+| cells resized, nets routed again | recorded | 0 resized; 63 nets routed again by the ECO, sign-off counts 107 nets whose wires differ from release 1.1's | r16, 3547aec |
+| clock report and crossing pairs of the ECO'd layout (own checks) | 420, 80, 80 ps; groups 25 / 20 ps | insertion 345.2 ps at SS and 243.8 ps at FF, skew 32.9 and 25.3 ps, 9,653 crossing pairs within 29.9 and 18.9 ps, 0 of 14 groups over, port registers within 9.6 ps | r16, 3547aec |
+| SLVT share, outline and utilization of the ECO'd layout (own check) | at most 28% | 6,444 of 54,065 standard cells SLVT (11.9%), the same outline, 56.5% of the free core | r16, 3547aec |
 | hand-off views of the ECO'd database read back (`make views-check`) | all | 7 of 7 items; both Liberty models within 0.0 ps of the block's 542 derated port slacks | r15's database, d44fb9d |
 | new rule in the bench, and the bench on release 1.1's RTL | passes, and fails on 1.1 | `access_errors` passes on the patched RTL and the ECO'd netlist; on release 1.1's RTL it fails with `unmapped offset: write of 0x028 completed without PSLVERR` | runs/r15_eco_trial.rst |
 
@@ -37,12 +37,12 @@ Timing of the ECO'd layout from sign-off, and release 1.1's (r13, r14) before it
 
 | mode, check | release 1.1, SS / TT / FF | release 1.2, SS / TT / FF | run, commit |
 |---|---|---|---|
-| func, setup | +16.1 / +146.5 / +197.9 ps | +15.5 / +146.5 / +197.7 ps | r15, 3547aec |
-| func, hold | +20.1 / +13.7 / +5.4 ps | +16.5 / +13.5 / +5.4 ps | r15, 3547aec |
-| shift, setup | +4,939.3 ps at SS | +4,949.8 ps at SS | r15, 3547aec |
-| shift, hold | +6.6 / +4.2 / +1.8 ps | +16.7 / +10.5 / +5.4 ps | r15, 3547aec |
+| func, setup | +16.1 / +146.5 / +197.9 ps | +15.5 / +146.5 / +197.7 ps | r16, 3547aec |
+| func, hold | +20.1 / +13.7 / +5.4 ps | +16.5 / +13.5 / +5.4 ps | r16, 3547aec |
+| shift, setup | +4,939.3 ps at SS | +4,949.8 ps at SS | r16, 3547aec |
+| shift, hold | +6.6 / +4.2 / +1.8 ps | +16.7 / +10.5 / +5.4 ps | r16, 3547aec |
 
-Sign-off of the ECO'd layout (r15, commit 3547aec) passed 30 checks with none open: equiv (6,618 registers' next states proved equal to the patched copy's netlist), rtl, gatesim (18 of 18 runs, `access_errors` among them), bench (13 of 13), crossings, structure, electrical, routing (0 router violations), drc, lvs, frozen, goals and record.
+Sign-off of the ECO'd layout (r16, commit 3547aec) passed 29 checks with none open, and r15's 30 with its record check: equiv (6,618 registers' next states proved equal to the patched copy's netlist), rtl, gatesim (18 of 18 runs, `access_errors` among them), bench (13 of 13), crossings, structure, electrical, routing (0 router violations), drc, lvs, frozen, goals and record.
 Its other figures are within 0.1% of release 1.1's: 54,065 standard cells of 7,310.8 um2, 336,768 um of wire, 92.4 mW, IR drop 1.48%, the same die of 34,004 um2.
 Mutants reached 30 of 30 with the edge-store entry bench (96.7% by the design's own bench) and 17 of 20 in control, and coverage 99.3% of lines and 98.8% of branches, on the patched design.
 
