@@ -138,3 +138,14 @@ Run on release 1.1's RTL (a copy of the patched copy with the unpatched ``cdr_ap
 On the patched RTL sign-off's bench passed 13 of 13 items.
 With the patched design, sign-off's mutant check drew no mutant inside the new logic (``unmapped``, ``read_only``, ``access_error``), so 31 mutants of it were tried by hand in a scratch copy: ``access_errors`` caught 30, and the last, the upper bound of ``read_only`` raised from 9 to 11, is equivalent, since offsets 0x028 and 0x02C are errors either way.
 These hand-made mutants are not part of any check.
+
+Own checks of the ECO on bad inputs
+===================================
+
+``make eco-cases`` ran both ECO checks on their bad inputs, and both failed as they must::
+
+    case eco_patch_large: fails as expected: FAIL patch_added: 101 cells added by the functional patch (at most 100)
+    case unpatched_start: fails as expected: eco_patch: differs: ('input', 'u_apb_regs.apb_pslverr', 'D')
+
+The route session's check for nets without wires (FLW-0973) failed in try 1, as quoted above.
+Its check for listed nets without guides before detailed routing (FLW-0975) came after that try and has not yet been seen to fail.
