@@ -160,6 +160,7 @@ signoff/pending is empty. What stays weak, as read from the runs:
 - An ECO route costs about 50 minutes (52 minutes in r15 for 63 nets), because the detailed router's first passes go over the whole die however few nets changed.
 - The patch finder proves each reused net by exhaustive simulation over at most 18 leaves; a wider cone is copied gate by gate, so a larger change than this one can cost more cells than a tool that proves equivalence symbolically would.
 - Its own screen after the patch is random simulation, which missed the wrong patch of r15's first try; only sign-off's equiv check proves the result.
+- The ECO route's check for listed nets without guides, added after r15's first try, has not yet been seen to fail, and twelve of the 13 hold buffers went to APB register inputs that the hold session read below 5 ps most likely because the nets the patch touched lose their parasitics there (not confirmed).
 - The Liberty models agree with the block exactly at the port constraints they were shifted to, and no check compares them at other port loads or input transitions.
 - SRAM timing rests on typical-only views with a 10% derate (doc/integration.rst, SRAM models).
 
