@@ -30,3 +30,11 @@ shift hold                +6.6 / +4.2 / +1.8 ps            +16.7 / +10.5 / +5.4 
 The [frozen] figures: cells_added 30, cells_removed 5, cells_resized 0, cells_moved 0, nets_rerouted 107, against the goals of 200 added, 50 removed and none moved.
 
 The project's own checks after it (``scripts/signoff.sh``) ended ``8 passed, 0 failed``, with the figures of r15's: the clock report at SS and FF (insertion 345.2 and 243.8 ps, skew 32.9 and 25.3 ps, 0 of 14 groups over, port registers within 9.6 ps), 9,653 crossing pairs within 29.9 and 18.9 ps, 6,444 of 54,065 standard cells SLVT (11.9%), the patch size check (17 added, 5 removed, 30 in all), the four-state simulations of the ECO'd netlist and of the patched RTL, and the scan shift through all 16 chains.
+
+The release bars then ran on r16's layout in its clone, with runs/signoff.csv as r16 had written it (``signoff run signoff/dragontail_cdr_eco.toml --release -j 8``)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dragontail_cdr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The same bars had passed on r15's layout, with 30 checks, against r13's recorded figures.
+At a release the extra bench does not count, and the mutant check's 96.7% by the design's own bench passed its bar.

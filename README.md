@@ -7,7 +7,8 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 ![final layout of release 1.2](runs/r15_final.png)
 
 Release 1.2 is **signed off**: in r16 (runs/r16_release_1_2.rst), a clean checkout of commit 3547aec whose release 1.1 stages `make final` had built first, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` made the release 1.2 ECO on release 1.1's final database and gave SIGNOFF PASS for the ECO'd layout in the modes `func` and `shift` at SS, TT and FF, with 29 checks passed and the figures recorded in runs/signoff.csv, and the project's own checks after it pass (8 of 8).
-r15 (runs/r15_eco_trial.rst), the same ECO in a working build, gave the same figures, and `signoff run signoff/dragontail_cdr_eco.toml --release` on its layout passed with 30 checks and the pending list empty.
+r15 (runs/r15_eco_trial.rst), the same ECO in a working build, gave the same figures.
+`signoff run signoff/dragontail_cdr_eco.toml --release` passed with 30 checks and the pending list empty, on r15's layout against r13's recorded figures and on r16's against its own (record 20 of 20), and release 1.2 is the commit tagged `v1.2`.
 signoff/pending is empty.
 
 ## Release 1.2: APB access errors
