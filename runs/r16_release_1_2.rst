@@ -37,4 +37,4 @@ The release bars then ran on r16's layout in its clone, with runs/signoff.csv as
     SIGNOFF PASS dragontail_cdr: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The same bars had passed on r15's layout, with 30 checks, against r13's recorded figures.
-At a release the extra bench does not count, and the mutant check's 96.7% by the design's own bench passed its bar.
+At a release the extra bench does not count, so survivor 19 shows again there, and the design's own bench catches 29 of 30 mutants (96.7%) and 17 of 20 in control, above the bars.
