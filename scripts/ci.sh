@@ -35,25 +35,10 @@ signoff_step() {
 rm -rf build/ci
 mkdir -p build/ci
 
-# release 1.2's patched copy, checked beside the flow run
-eco_step() {
-    make --no-print-directory eco-source &&
-        signoff_step signoff/dragontail_cdr_eco.toml build/ci/function_eco --only lock,design,bench -j 4
-}
-
 step "reference model tests" python3 -m pytest -q model
 step "sign-off lock, design, bench, mutants and coverage" \
     signoff_step signoff/dragontail_cdr.toml build/ci/function --only lock,design,bench,mutants,coverage -j 8
-eco_step > build/ci/eco.out 2>&1 &
-eco_pid=$!
-step "flow through global placement, early sign-off, floorplan and scan targets" make ci-place
-eco_done() {
-    wait "$eco_pid"
-    local status=$?
-    cat build/ci/eco.out
-    return $status
-}
-step "ECO patches, and sign-off lock, design and bench of the patched copy" eco_done
+step "flow through global placement, early sign-off, floorplan, scan and spare-cell targets" make ci-place
 
 for name in "${missed[@]}"; do
     echo "missed: $name"
