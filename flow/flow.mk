@@ -43,7 +43,7 @@ $(eval $(call content_stamp,floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS
 	$(PROJECT_DIR)/flow/floorplan.py $(PROJECT_DIR)/flow/scan_replace.tcl $(PROJECT_DIR)/flow/pdn.tcl,\
 	$(STAGE_SETTINGS),$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call content_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
-	$(PROJECT_DIR)/flow/scan_stitch.tcl,$(STAGE_SETTINGS),$(FLOW_RESULTS)/2_floorplan.odb))
+	$(PROJECT_DIR)/flow/spare_cells.py $(PROJECT_DIR)/flow/scan_stitch.tcl,$(STAGE_SETTINGS),$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call content_stamp,detail,$(FLOW_RESULTS)/3_3_place_gp.odb $(PROJECT_DIR)/flow/place_repair.tcl \
 	$(PROJECT_DIR)/flow/connect_supplies.tcl,$(STAGE_SETTINGS),$(FLOW_RESULTS)/3_3_place_gp.odb))
 
@@ -68,11 +68,14 @@ $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc &: $(FLOW_STAMPS
 	$(call flow_time,taps and power grid) $(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # placement
-# The floorplan places every pin, so the flow's own pin placement is skipped and its input is the floorplan.
+# The floorplan places every pin, so the flow's own pin placement is skipped. Its input is the floorplan
+# with the spare-cell clusters fixed in place, so that global placement flows around them.
 place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_STAMPS)/place.sha
-	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	rm -f $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(call flow_time,spare cells) $(ORFS_PYTHON) $(PROJECT_DIR)/flow/spare_cells.py \
+		$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_REPORTS)
 	$(call flow_time,global placement and scan chains) $(ORFS) do-3_3_place_gp
 
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc &: $(FLOW_STAMPS)/detail.sha
@@ -235,6 +238,14 @@ check-floorplan: flow-settings
 		--settings $(FLOW_REPORTS)/settings.txt --outline $(FLOW_REPORTS)/floorplan.json \
 		--rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
+# spare cells of the placed or final database, and since their placement
+SPARE_DB ?= $(CHECK_DB)
+
+.PHONY: check-spares
+check-spares:
+	$(ORFS_PYTHON) $(PROJECT_DIR)/scripts/check_spares.py --odb $(SPARE_DB) \
+		--reference $(FLOW_RESULTS)/3_2_place_iop.odb
+
 # SLVT share, outline, utilization and instance count of the final layout, or of FINAL_DB
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb
 
@@ -250,13 +261,15 @@ check-cases: flow-settings
 		$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # CI: the flow through global placement, its constraints, macros and supplies, sign-off's early
-# checks and the floorplan and scan targets
+# checks, the floorplan and scan targets and the spare cells
 ci-place: NUM_CORES = 8
 ci-place: CHECK_DB = $(FLOW_RESULTS)/3_3_place_gp.odb
 ci-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place \
 		CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_DIR)/constraints/flow.sdc
 	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk check-floorplan CHECK_DB=$(CHECK_DB) NUM_CORES=8 \
+		PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) RTL_FILES='$(RTL_FILES)'
+	$(MAKE) -f $(PROJECT_DIR)/flow/flow.mk check-spares SPARE_DB=$(CHECK_DB) NUM_CORES=8 \
 		PROJECT_DIR=$(PROJECT_DIR) FLOW_BUILD=$(FLOW_BUILD) RTL_FILES='$(RTL_FILES)'
 	cd $(PROJECT_DIR) && signoff run signoff/dragontail_cdr.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb \
 		--out build/signoff-early

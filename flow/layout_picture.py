@@ -16,6 +16,7 @@ COLOURS = {
     "other": 0xd0d0d0,
     "macro": 0x505050,
     "pin": 0xff0000,
+    "spare": 0x00e000,
 }
 
 layout = db.Layout()
@@ -33,6 +34,8 @@ with open(shapes_path) as stream:
             continue
         if group == "pin":
             x0, y0, x1, y1 = x0 - 600, y0 - 600, x1 + 600, y1 + 600
+        if group == "spare":
+            x0, y0, x1, y1 = x0 - 300, y0 - 300, x1 + 300, y1 + 300
         if group not in layers:
             layers[group] = layout.layer(len(layers) + 1, 0, group)
             groups.append(group)

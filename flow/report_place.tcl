@@ -1,5 +1,4 @@
 # placed timing, size and picture
-# Arguments come from the environment: PLACED_ODB, REPORT_DIR, MODE_SDC.
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
@@ -85,6 +84,8 @@ foreach inst [$block getInsts] {
         set group macro
     } elseif {[string match TAPCELL* [$master getName]]} {
         continue
+    } elseif {[regexp {^spare_c[0-9]+_} [$inst getName]]} {
+        set group spare
     } elseif {![regexp {^(u_[a-z_]+)[.\\/]} [$inst getName] -> group]} {
         set group other
     }

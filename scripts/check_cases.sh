@@ -66,6 +66,16 @@ expect outline_larger utilization "$(final_check --odb "$odb" --outline "$cases/
 expect limits_few_cells utilization "$(final_check --odb "$odb" --outline "$outline" \
     --limits "$cases/limits_few_cells.toml")"
 
+# spare cells, each case against the unspoilt database as the placement reference
+spare_check() {
+    openroad -python -no_splash -exit "$scripts/check_spares.py" "$@" 2>&1
+}
+for pair in spare_tie_open:ties spare_removed:mix spare_moved:frozen; do
+    name=${pair%%:*}
+    mutate "$name"
+    expect "$name" "${pair##*:}" "$(spare_check --odb "$build/$name.odb" --reference "$odb")"
+done
+
 # constraints, macros and supplies
 mutate macro_overlap
 expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/flow.sdc")"

@@ -1,24 +1,12 @@
 #!/usr/bin/env bash
 # usage: signoff.sh [signoff run options], after the flow has written the final database and GDS
-# The layout is release 1.2's, the ECO on release 1.1's final database. SIGNOFF_RELEASE=1.1 judges
-# release 1.1's own final database with its own configuration instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 project=$(pwd)
-
-if [[ ${SIGNOFF_RELEASE:-1.2} == 1.1 ]]; then
-    config=signoff/dragontail_cdr.toml
-    results=build/flow/results/asap7/dragontail_cdr/base
-    reports=build/flow/dragontail_cdr
-    out=build/signoff/dragontail_cdr
-    design=design.json
-else
-    config=signoff/dragontail_cdr_eco.toml
-    results=build/flow/results/asap7/dragontail_cdr/apb_error
-    reports=build/flow/apb_error
-    out=build/signoff/dragontail_cdr_eco
-    design=build/apb_error/design.json
-fi
+config=signoff/dragontail_cdr.toml
+results=build/flow/results/asap7/dragontail_cdr/base
+reports=build/flow/dragontail_cdr
+out=build/signoff/dragontail_cdr
 
 passed=0
 failed=0
@@ -56,12 +44,10 @@ step "clock arrival difference at every crossing pair" make --no-print-directory
     FLOW_REPORTS="$project/$reports"
 step "SLVT share, utilization and instance count" make --no-print-directory check-final \
     FINAL_DB="$project/$results/6_final.odb"
-if [[ ${SIGNOFF_RELEASE:-1.2} != 1.1 ]]; then
-    step "size of the functional patch" python3 scripts/eco_budget.py --patch "$reports/patch.json" \
-        --record "$reports/record.txt"
-fi
+step "spare cells of the final layout, and since their placement" make --no-print-directory check-spares \
+    SPARE_DB="$project/$results/6_final.odb"
 step "four-state simulation of the final netlist" scripts/four_state.sh "$results/6_final.v"
-step "four-state simulation of the RTL" env FOUR_STATE_DESIGN="$project/$design" scripts/four_state.sh rtl
+step "four-state simulation of the RTL" scripts/four_state.sh rtl
 step "scan shift through every chain of the final layout" scripts/scan_shift.sh "$results/6_final.odb"
 
 for name in "${missed[@]}"; do
