@@ -1,8 +1,7 @@
 # swaps of the ECO sessions onto the routed database
 # The sessions' databases went through extract_parasitics, which drops the detailed router's patch
 # wires (r10: 15,916 M2 minimum-area markers and 3 wires missing from the GDS), so the swaps listed in
-# the record are made on the routed database as it was written. Arguments come from the environment:
-# ECO_ROUTED, ECO_RECORD and ECO_OUT.
+# the record are made on the routed database as it was written.
 read_db $::env(ECO_ROUTED)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,13 +1,6 @@
-# functional ECO on the final database: placement of the patch, hold buffers, and routing
-# Arguments come from the environment: ECO_STEP (place, hold or route), ECO_IN, ECO_OUT, ECO_RECORD, and
-# for hold ECO_CORNER, ECO_MODE, ECO_SPEF, ECO_LIBERTY, ECO_HOLD_MARGIN and ECO_HOLD_LIMIT, and for route
-# ECO_NETS (files of the nets whose pins changed).
-#
-# Every cell of the start database stays where it is. The new cells are placed in free sites next to
-# the cells they connect to, and only the nets whose pins changed lose their wires and are routed again.
+# functional ECO on the final database
 # No session here extracts the database, because extract_parasitics drops the detailed router's patch
-# wires (r10): the hold sessions read the SPEF that the report sessions wrote of the start database, so
-# a new net has no parasitics until the report sessions after routing extract it.
+# wires (r10). The hold sessions read the SPEF that the report sessions wrote of the start database.
 set start [clock seconds]
 set step $::env(ECO_STEP)
 set record [open $::env(ECO_RECORD) a]

@@ -1,14 +1,6 @@
 # hold ECO on the routed database, at FF in func
-# Arguments come from the environment: ECO_IN (the routed database with the sessions' swaps), ECO_SPEF
-# (the FF func session's extraction of the same wires), ECO_LIBERTY (the sessions' Liberty copies),
-# ECO_HOLD_MARGIN (ps), ECO_HOLD_LIMIT (the most endpoints it may mend), ECO_RECORD and ECO_OUT.
-#
-# Each endpoint with a hold slack below the margin gets delay buffers in front of its pin, one at a time
-# until the slack reaches the margin (at most four). Only the new buffers are placed; every other cell
-# stays where it is, and only the nets whose pins changed lose their wires and are routed again.
 # The database is never extracted in this session, because extract_parasitics drops the detailed
-# router's patch wires (r10): timing reads the FF session's SPEF, and a new net has no parasitics until
-# the sessions after this one extract it again.
+# router's patch wires (r10). Timing reads the FF session's SPEF instead.
 set start [clock seconds]
 set margin $::env(ECO_HOLD_MARGIN)
 set limit $::env(ECO_HOLD_LIMIT)

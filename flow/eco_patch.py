@@ -1,11 +1,4 @@
-"""Functional patch of a routed database from a new synthesized netlist.
-
-Every register, macro and clock-gate input and every output port is compared by random simulation
-between the database and the new netlist. For each input that differs, its fan-in cone is copied from
-the netlist into the database, down to nets whose function the database already has; the gates that
-are left without a load are then removed. New cells are unplaced. A second call with --verify compares
-the patched database with the netlist again and fails on any difference.
-"""
+"""Functional patch of a routed database from a new synthesized netlist."""
 import argparse
 import fnmatch
 import functools

@@ -1,6 +1,4 @@
 # timing repair on the routed database, one corner a session
-# Arguments come from the environment: ECO_IN, ECO_OUT, ECO_CORNER (slow or fast), ECO_MODE (func or
-# shift), ECO_REPAIR (setup or none), ECO_SETUP_MARGIN, ECO_SLEW_LIMIT (ps), ECO_RECORD and ECO_LIBERTY.
 set corner $::env(ECO_CORNER)
 set repair $::env(ECO_REPAIR)
 set start [clock seconds]

@@ -1,8 +1,7 @@
 # hold repair, one corner and one mode a session
 # With both corners in one session a divided clock takes the slow corner's latency up to its gate at
 # the fast one too, which asks for some 70 ps of hold on every clk_in to divided-clock path that neither
-# corner needs on its own. Arguments come from the environment: HOLD_IN, HOLD_OUT, HOLD_CORNER (slow or
-# fast), HOLD_SDC, HOLD_FREE_TEST_MODE (see below) and HOLD_BALANCE_PCLK = 1 to pad the APB clock tree instead.
+# corner needs on its own.
 set corner $::env(HOLD_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib

@@ -1,7 +1,6 @@
 # clocks, timing and size of a stage after the tree
-# Arguments come from the environment: LAYOUT_ODB, PARASITICS (placement, global_route or extraction),
-# REPORT_CORNER, MODE_SDC, REPORT_FILE and PATHS_FILE. Each session loads one corner, because with
-# several loaded a divided clock takes the slow corner's latency up to its gate at the fast one too.
+# Each session loads one corner, because with several loaded a divided clock takes the slow corner's
+# latency up to its gate at the fast one too.
 set corner $::env(REPORT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $lib

@@ -1,6 +1,5 @@
 # views of the final database for the top level
-# VIEWS_STEP picks the session: layout (LEF and netlists), or func, shift or model at VIEWS_CORNER. Each
-# timing session loads one corner, because with several loaded the fast Liberty view takes the slow
+# Each timing session loads one corner, because with several loaded the fast Liberty view takes the slow
 # clock-to-output.
 set step $::env(VIEWS_STEP)
 set out $::env(VIEWS_DIR)

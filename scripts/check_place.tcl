@@ -1,4 +1,3 @@
-# inputs from the environment: CHECK_ODB and CHECK_SDC
 set failures 0
 set printed {}
 

@@ -1,7 +1,5 @@
-# Arguments come from the environment: CLOCK_DB, CLOCK_CORNER (slow or fast), CLOCK_REPORT, CLOCK_PAIRS,
-# and optionally CLOCK_SDC, CLOCK_PARASITICS (placement, global_route or extraction) and CLOCK_SPEF, a
-# SPEF of the same database to read instead of extracting. Each session loads one corner, because with
-# several a divided clock takes the slow corner's latency up to its gate at the fast one too.
+# Each session loads one corner, because with several a divided clock takes the slow corner's latency up
+# to its gate at the fast one too.
 
 set family {clk_in clk_div2 clk_div4}
 set insertion_limit 420.0

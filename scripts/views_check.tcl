@@ -1,6 +1,4 @@
 # read-back of the views, one session a corner and item
-# CHECK_ITEM is lef, netlist (with CHECK_MODE) or liberty; the views come from VIEWS_DIR and the
-# findings go to CHECK_DIR, for views_check.py to judge.
 set item $::env(CHECK_ITEM)
 set views $::env(VIEWS_DIR)
 set out $::env(CHECK_DIR)
