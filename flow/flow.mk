@@ -239,12 +239,14 @@ check-floorplan: flow-settings
 		--rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil
 
 # spare cells of the placed or final database, and since their placement
+# The logic cells' distance to a cluster is judged only once they are legalized (SPARE_FLAGS=--legalized).
 SPARE_DB ?= $(CHECK_DB)
+SPARE_FLAGS ?=
 
 .PHONY: check-spares
 check-spares:
 	$(ORFS_PYTHON) $(PROJECT_DIR)/scripts/check_spares.py --odb $(SPARE_DB) \
-		--reference $(FLOW_RESULTS)/3_2_place_iop.odb
+		--reference $(FLOW_RESULTS)/3_2_place_iop.odb $(SPARE_FLAGS)
 
 # SLVT share, outline, utilization and instance count of the final layout, or of FINAL_DB
 FINAL_DB ?= $(FLOW_RESULTS)/6_final.odb

@@ -184,6 +184,38 @@ def check_spread(block, clusters, indices):
            f"farthest logic cell {worst[1]} lies {distance:.2f} um from cluster {worst[2]:02d} (limit {SPREAD_UM} um)")
 
 
+def check_sites(block, clusters, indices):
+    """Every free site of the rows, that is, every place where legalization can put a cell."""
+    boxes = []
+    for index in indices:
+        members = clusters[index].values()
+        boxes.append((min(i.getBBox().xMin() for i in members), min(i.getBBox().yMin() for i in members),
+                      max(i.getBBox().xMax() for i in members), max(i.getBBox().yMax() for i in members)))
+    blocked = [b.getBBox() for b in block.getBlockages()]
+    blocked += [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    step = int(0.5 * block.getDbUnitsPerMicron())
+    worst, where, sites = -1, None, 0
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) // 2
+        cuts = sorted((b.xMin(), b.xMax()) for b in blocked if b.yMin() < box.yMax() and b.yMax() > box.yMin())
+        for x in range(box.xMin(), box.xMax() + 1, step):
+            if any(low <= x <= high for low, high in cuts):
+                continue
+            sites += 1
+            distance = min(max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1) for x0, y0, x1, y1 in boxes) \
+                if boxes else None
+            if distance is None or distance > worst:
+                worst, where = (distance if distance is not None else 10 ** 9), (x, y)
+    if not sites or not boxes:
+        report("sites", False, "no free site or no complete cluster")
+        return
+    report("sites", microns(block, worst) <= SPREAD_UM,
+           f"{sites} sampled free sites, the farthest at ({microns(block, where[0]):.2f}, "
+           f"{microns(block, where[1]):.2f}) lies {microns(block, worst):.2f} um from a complete cluster "
+           f"(limit {SPREAD_UM} um)")
+
+
 def check_frozen(block, clusters, reference_path):
     _, _, reference = load(reference_path)
     before = spares_of(reference)
@@ -210,6 +242,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--reference", help="the database where the spare cells were placed")
+    parser.add_argument("--legalized", action="store_true", help="judge the logic cells' own places as well")
     args = parser.parse_args()
     try:
         _, _, block = load(args.odb)
@@ -221,7 +254,11 @@ def main():
     indices = check_mix(block, clusters)
     check_ties(block, clusters)
     check_scan(block, clusters)
-    check_spread(block, clusters, indices)
+    check_sites(block, clusters, indices)
+    if args.legalized:
+        check_spread(block, clusters, indices)
+    else:
+        print("spread of the logic cells not judged: the cells are not legalized yet (sites judged instead)")
     if args.reference:
         check_frozen(block, clusters, args.reference)
     print(f"spare cells: {'FAIL' if failures else 'PASS'}, {failures} items failed")

@@ -45,7 +45,7 @@ step "clock arrival difference at every crossing pair" make --no-print-directory
 step "SLVT share, utilization and instance count" make --no-print-directory check-final \
     FINAL_DB="$project/$results/6_final.odb"
 step "spare cells of the final layout, and since their placement" make --no-print-directory check-spares \
-    SPARE_DB="$project/$results/6_final.odb"
+    SPARE_DB="$project/$results/6_final.odb" SPARE_FLAGS=--legalized
 step "four-state simulation of the final netlist" scripts/four_state.sh "$results/6_final.v"
 step "four-state simulation of the RTL" scripts/four_state.sh rtl
 step "scan shift through every chain of the final layout" scripts/scan_shift.sh "$results/6_final.odb"

@@ -10,5 +10,7 @@ block = design.getBlock()
 # cluster 7's flop pushed one site east, as a legaliser might
 flop = block.findInst("spare_c07_dff")
 x, y = flop.getLocation()
+flop.setPlacementStatus("PLACED")
 flop.setLocation(x + 54, y)
+flop.setPlacementStatus("FIRM")
 design.writeDb(sys.argv[2])

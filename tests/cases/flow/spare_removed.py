@@ -9,5 +9,9 @@ design.readDb(sys.argv[1])
 block = design.getBlock()
 
 # cluster 5 loses its longer hold delay cell
-odb.dbInst_destroy(block.findInst("spare_c05_hb4"))
+delay = block.findInst("spare_c05_hb4")
+delay.setDoNotTouch(False)
+block.findNet("spare_c05_lo").setDoNotTouch(False)
+odb.dbInst_destroy(delay)
+block.findNet("spare_c05_lo").setDoNotTouch(True)
 design.writeDb(sys.argv[2])
