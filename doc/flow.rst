@@ -13,6 +13,7 @@ stage              database                content
 =================  ======================  =================================================================
 synthesis          1_synth                 Yosys with the slang front end, mapped at SS
 floorplan          2_floorplan             outline from the netlist, macros and pins, scan flops, taps, grid
+spare cells        3_2_place_iop           spare-cell clusters fixed on the floorplan (see Spare cells)
 placement          3_place                 global placement, scan stitching by domain, repair, legalization
 clock tree         4_1_cts                 trunk, trees, SRAM clock pins, root balancing, setup repair
 hold               4_2_pclk to 4_cts       APB tree balancing in shift, hold repair by mode and corner
@@ -21,6 +22,62 @@ detailed route     5_route                 detailed route and filler cells
 ECO                5_4_eco                 timing of the routed database by mode and corner, setup by Vt swaps, hold by buffers
 final              6_final                 fill, report, GDS, netlist
 =================  ======================  =================================================================
+
+Spare cells
+===========
+
+The block carries clusters of spare cells from its base layers on, so that a later change can be made in the metal layers alone.
+``flow/spare_cells.py`` places them on the floorplan database before global placement, as fixed (FIRM) cells, so that placement flows around them.
+It finds the rows, the macros and their halo blockages by query.
+The rows above the macro row's halos form the northern strip, and the row segments beside the macros form the channels: the four edge-store pair channels, the TIE store's channel and a strip 1.67 um wide along the east edge.
+
+The strip gets staggered rows of clusters from edge to edge, at most 15 um apart, with clusters at most 30 um apart in a row and every second row offset by half that.
+Each channel gets one column of clusters along its middle.
+Every free site of the rows must lie within 14.5 um (x distance plus y distance) of a cluster, so that every cell legalized there lies within 15 um of one; otherwise the pitch shrinks by 0.5 um and the grid is drawn again.
+In r17 the first pitch served: 67 clusters, 1,206 cells (2.4% of the standard cells after placement), with the farthest free site 13.2 um from a cluster.
+
+A cluster holds 18 cells in three rows, about 2.4 um wide.
+
+=========  ==========  ========  ==============================================================
+name       cell        inputs    use
+=========  ==========  ========  ==============================================================
+dff        DFFHQNx1    low       a register, without scan
+xor2       XOR2x1      low       parity, compare
+aoi22      AOI22x1     low       two-way select
+aoi21      AOI21x1     low       and-or logic
+oai21      OAI21x1     high      or-and logic
+nand2      NAND2x1     low
+nor2       NOR2x1      high
+and2       AND2x2      low
+or2        OR2x2       high
+ao21       AO21x1      low
+inv1       INVx1       low       inverter, two strengths
+inv3       INVx3       low
+buf2       BUFx2       low       buffer, two strengths
+buf4       BUFx4       low
+hb2        HB2xp67     low       hold delay, 15 to 24 ps at FF
+hb4        HB4xp67     low       hold delay, 29 to 38 ps at FF
+tielo      TIELOx1               the low tie of the cluster
+tiehi      TIEHIx1               the high tie of the cluster
+=========  ==========  ========  ==============================================================
+
+The delays of the HB cells are those of their FF Liberty tables over input slews of 5 to 20 ps and loads of 0.36 to 1.44 fF.
+HB4xp67 alone mends a hold miss of about 20 ps at FF, and with HB2xp67 behind it some 45 ps.
+Every spare cell is LVT, the flavor of most of the logic, so that a spare gate times like the gate it stands in for.
+A metal-only change cannot swap the flavor, and SLVT would add leakage to cells that stay idle.
+
+Every input is tied to the TIELO or TIEHI cell of its own cluster.
+An input rests at the level that turns the cell's series stack off, low for the NAND-like cells and high for the NOR-like ones, which keeps leakage low.
+The flop's clock and data are low, so it adds no load to a clock tree and never toggles.
+Outputs stay open, and no spare cell is on a scan chain.
+The cells are named ``spare_cNN_NAME`` after the cluster and the table above, and the tie nets ``spare_cNN_lo`` and ``spare_cNN_hi``.
+
+Every spare cell and tie net is dont_touch, so that repair, resizing, hold repair and the ECO stages neither remove, resize nor use them.
+odb enforces it: it refuses to connect or disconnect a pin of a dont_touch cell or net (ODB-0369, ODB-0370, ODB-0372), to destroy one (ODB-0362) and to move a FIRM cell (ODB-0359).
+A metal-only ECO must therefore clear dont_touch on the spare cell and its tie net before it rewires them, and set it again after.
+
+``scripts/check_spares.py`` counts the spare cells by kind and cluster and checks the mix of every cluster, the ties, that no spare cell can be on a scan chain, and that none was removed, moved or resized since ``3_2_place_iop``.
+At global placement (CI) it judges every free site of the rows against 15 um, because cells still stand in halos and gaps there; at the final database (``make signoff``) it also judges every logic cell.
 
 Constraints
 ===========
@@ -117,9 +174,9 @@ An incremental route of 327 hold buffers on r09 had not converged (575,979 viola
 Functional ECO
 ==============
 
-A functional change after release 1.1 is made on release 1.1's final database, which ``make final`` still rebuilds from the frozen RTL and flow.
-Release 1.2, the APB access errors (interface description, Access errors), is the first.
-Its make file is ``flow/eco_apb_error.mk``, and its results lie under the flow variant ``apb_error``.
+Release 1.2, the APB access errors (interface description, Access errors), was made as a functional ECO on release 1.1's final database.
+Its make file ``flow/eco_apb_error.mk``, its patches in eco/ and its sign-off configuration stand at tag ``v1.2``, where ``make signoff`` rebuilds it, and its results lay under the flow variant ``apb_error``.
+Release 2.0 has the change in its RTL, and the scripts of the steps below stay in flow/ for the metal-only ECO on release 2.0's final database.
 
 =======================  ==========================================================================================
 step                     content
@@ -154,5 +211,4 @@ The hold sessions read the SPEF that the report sessions wrote of the start data
 The route session takes each listed net off one pin and puts it back after the incremental global route has begun, because the global router follows only the nets that change in its own session, and removes its old wire.
 No session of the ECO extracts the database it writes.
 
-The record of the run is ``build/flow/apb_error/record.txt`` with the sessions' figures before and after, the patch's placement and each hold buffer, and ``patch.json`` lists every cell added and removed and every net routed again.
-``scripts/eco_budget.py`` holds the patch to at most 100 cells added and 50 removed, and the patch and hold buffers together to 200 added, which sign-off's frozen figures count only in all.
+The record of the run was ``build/flow/apb_error/record.txt`` with the sessions' figures before and after, the patch's placement and each hold buffer, and ``patch.json`` listed every cell added and removed and every net routed again.

@@ -68,6 +68,7 @@ write to STATUS                                                                 
 
 Every other outcome of the command table below stands.
 Release 1.1 gave no error for either kind of access: an offset outside the map read 0 and ignored writes, and a write to a read-only register was ignored.
+Release 1.2 added the rule as a change to release 1.1's layout, and from release 2.0 it is part of the RTL.
 
 Register map
 ------------

@@ -510,9 +510,10 @@ Other targets
 RTL freeze
 ==========
 
-The RTL is frozen at commit 9dcbbcc, whose netlist gives the outline above.
+The RTL of release 2.0 is frozen at commit 8b87de4.
+Its reason is the access-error rule of release 1.2 (interface description, Access errors), which that commit merges into rtl/ and tb/; release 1.2 had made it as a functional ECO on release 1.1's final database.
 A later change to rtl/ needs a reason from a timing or layout report, a review finding or a failing test, and the commit that makes it names that reason.
 
-Release 1.1 is signed off, and rtl/ and its flow stay as they are so that its database can be rebuilt.
-A functional change after it is made as an ECO on release 1.1's final database: the RTL and testbench changes are patches in eco/, applied to a copy under build/, and the layout change is a stage script on that database (implementation flow, Functional ECO).
-Release 1.2 is the first such ECO, the APB access errors above.
+The RTL was first frozen at commit 9dcbbcc, whose netlist gives the outline above, and the outline stays as it was then.
+Releases 1.1 and 1.2 are rebuilt from their tags, ``v1.1`` and ``v1.2``.
+From release 2.0 on, a change after the freeze is made in the metal layers on the final database, with the spare cells of the base layers (implementation flow, Spare cells).

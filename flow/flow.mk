@@ -224,6 +224,31 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 		-rd shapes_path=$(FLOW_REPORTS)/3_place_shapes.tsv -rd png_path=$(FLOW_REPORTS)/3_place.png
 	cat $(FLOW_REPORTS)/place_report.txt
 
+# hold at FF of the APB registers' worst endpoints on the ECO stage's hold input, with the routed
+# parasitics and again without those of the nets on their worst hold paths
+HOLD_WORK = $(FLOW_BUILD)/hold_parasitics
+hold_parasitics_run = $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_parasitics.tcl \
+	RUN_LOG_NAME_STEM=hold_parasitics_$(1) ECO_IN=$(ECO_WORK)/swapped.odb ECO_LIBERTY=$(ECO_WORK)/liberty \
+	HOLD_STEP=$(1) HOLD_SPEF=$(2) HOLD_COUNT=12 HOLD_NETS=$(HOLD_WORK)/nets.txt HOLD_PINS=$(HOLD_WORK)/pins.txt \
+	HOLD_REPORT=$(HOLD_WORK)/$(1).txt > /dev/null
+
+.PHONY: hold-parasitics
+hold-parasitics:
+	rm -rf $(HOLD_WORK)
+	mkdir -p $(HOLD_WORK)
+	$(call hold_parasitics_run,pick,$(ECO_WORK)/fast_func.spef)
+	python3 $(PROJECT_DIR)/scripts/spef_drop_nets.py $(ECO_WORK)/fast_func.spef $(HOLD_WORK)/nets.txt \
+		$(HOLD_WORK)/dropped.spef
+	$(call hold_parasitics_run,dropped,$(HOLD_WORK)/dropped.spef)
+	paste $(HOLD_WORK)/pick.txt $(HOLD_WORK)/dropped.txt | awk '{printf "%-60s %8s ps routed %8s ps without\n", $$1, $$2, $$5}'
+
+# leakage of the spare cells at SS
+.PHONY: spare-power
+spare-power:
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/spare_power.tcl RUN_LOG_NAME_STEM=spare_power \
+		POWER_ODB=$(SPARE_DB) POWER_REPORT=$(FLOW_REPORTS)/spare_power.txt > /dev/null
+	cat $(FLOW_REPORTS)/spare_power.txt
+
 # checks
 flow-settings:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_settings.tcl RUN_LOG_NAME_STEM=settings \
