@@ -224,23 +224,27 @@ place-report: $(FLOW_RESULTS)/3_place.odb
 		-rd shapes_path=$(FLOW_REPORTS)/3_place_shapes.tsv -rd png_path=$(FLOW_REPORTS)/3_place.png
 	cat $(FLOW_REPORTS)/place_report.txt
 
-# hold at FF of the APB registers' worst endpoints on the ECO stage's hold input, with the routed
-# parasitics and again without those of the nets on their worst hold paths
+# hold at FF of the APB registers' worst endpoints in HOLD_MODE on the ECO stage's database, with its
+# extraction, without the parasitics of the nets on their worst hold paths, and with the placement
+# estimate there
 HOLD_WORK = $(FLOW_BUILD)/hold_parasitics
+HOLD_MODE ?= shift
 hold_parasitics_run = $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/hold_parasitics.tcl \
-	RUN_LOG_NAME_STEM=hold_parasitics_$(1) ECO_IN=$(ECO_WORK)/swapped.odb ECO_LIBERTY=$(ECO_WORK)/liberty \
-	HOLD_STEP=$(1) HOLD_SPEF=$(2) HOLD_COUNT=12 HOLD_NETS=$(HOLD_WORK)/nets.txt HOLD_PINS=$(HOLD_WORK)/pins.txt \
-	HOLD_REPORT=$(HOLD_WORK)/$(1).txt > /dev/null
+	RUN_LOG_NAME_STEM=hold_parasitics_$(1) ECO_IN=$(FLOW_RESULTS)/5_4_eco.odb ECO_LIBERTY=$(ECO_WORK)/liberty \
+	HOLD_STEP=$(1) HOLD_SPEF=$(2) HOLD_MODE=$(HOLD_MODE) HOLD_COUNT=12 HOLD_NETS=$(HOLD_WORK)/nets.txt \
+	HOLD_PINS=$(HOLD_WORK)/pins.txt HOLD_REPORT=$(HOLD_WORK)/$(1).txt > /dev/null
 
 .PHONY: hold-parasitics
 hold-parasitics:
 	rm -rf $(HOLD_WORK)
 	mkdir -p $(HOLD_WORK)
-	$(call hold_parasitics_run,pick,$(ECO_WORK)/fast_func.spef)
-	python3 $(PROJECT_DIR)/scripts/spef_drop_nets.py $(ECO_WORK)/fast_func.spef $(HOLD_WORK)/nets.txt \
+	$(call hold_parasitics_run,pick,$(ECO_WORK)/fast_$(HOLD_MODE).spef)
+	python3 $(PROJECT_DIR)/scripts/spef_drop_nets.py $(ECO_WORK)/fast_$(HOLD_MODE).spef $(HOLD_WORK)/nets.txt \
 		$(HOLD_WORK)/dropped.spef
 	$(call hold_parasitics_run,dropped,$(HOLD_WORK)/dropped.spef)
-	paste $(HOLD_WORK)/pick.txt $(HOLD_WORK)/dropped.txt | awk '{printf "%-60s %8s ps routed %8s ps without\n", $$1, $$2, $$5}'
+	$(call hold_parasitics_run,estimated,$(HOLD_WORK)/dropped.spef)
+	paste $(HOLD_WORK)/pick.txt $(HOLD_WORK)/dropped.txt $(HOLD_WORK)/estimated.txt | \
+		awk '{printf "%-60s routed %8s ps, without %8s ps, estimated %8s ps\n", $$1, $$2, $$5, $$8}'
 
 # leakage of the spare cells at SS
 .PHONY: spare-power

@@ -81,6 +81,8 @@ mutate macro_overlap
 expect macro_overlap macros "$(place_check "$build/macro_overlap.odb" "$project/constraints/flow.sdc")"
 mutate supply_open
 expect supply_open supply "$(place_check "$build/supply_open.odb" "$project/constraints/flow.sdc")"
+mutate flop_unclocked
+expect flop_unclocked unclocked "$(place_check "$build/flop_unclocked.odb" "$project/constraints/flow.sdc")"
 expect unmatched_constraint sdc "$(place_check "$odb" "$cases/unmatched_constraint.sdc")"
 expect unconstrained_outputs unconstrained "$(place_check "$odb" "$cases/unconstrained_outputs.sdc")"
 

@@ -73,9 +73,25 @@ foreach {option item} {
     sta::redirect_string_begin
     check_setup -verbose $option
     set text [string trim [sta::redirect_string_end]]
+
+    # spare flops have their clock tied low on purpose; any other unclocked pin still fails
+    set spares 0
+    if {$item eq "unclocked"} {
+        set kept {}
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*spare_c[0-9]+_dff/CLK$} $line]} {
+                incr spares
+            } elseif {![regexp {^Warning: There (is|are) [0-9]+ unclocked register} $line]} {
+                lappend kept $line
+            }
+        }
+        set text [join $kept "\n"]
+    }
     if {$text ne ""} {
         set lines [split $text "\n"]
         fail $item "[llength $lines] lines, first: [lrange $lines 0 4]"
+    } elseif {$spares} {
+        pass $item "none but the clock pins of $spares spare flops, which are tied low"
     } else {
         pass $item "none"
     }

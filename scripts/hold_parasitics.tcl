@@ -1,6 +1,7 @@
-# hold at FF in func of the APB registers' worst endpoints, read as the ECO stage's hold session reads them
-# The first session picks the endpoints and writes the nets of their worst hold paths, and the second
-# reads a SPEF without those nets, as a hold session reads nets whose pins a patch changed.
+# hold at FF of the APB registers' worst endpoints, read as the ECO stage's sessions read them
+# The first session picks the endpoints and writes the nets of their worst hold paths. The second reads a
+# SPEF without those nets, as a hold session reads nets whose pins a patch changed, and the third gives
+# those nets the placement estimate.
 foreach lib $::env(FAST_LIB_FILES) {
     if {[string match *_SEQ_* [file tail $lib]]} {
         set copy [file join $::env(ECO_LIBERTY) [file rootname [file tail $lib]].lib]
@@ -21,9 +22,13 @@ foreach net [$block getNets] {
     }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# estimated: the placement estimate first, so that the nets left out of the SPEF keep it
+if {$::env(HOLD_STEP) eq "estimated"} {
+    estimate_parasitics -placement
+}
 read_spef $::env(HOLD_SPEF)
 set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/constraints/func.sdc
+source $::env(PROJECT_DIR)/constraints/$::env(HOLD_MODE).sdc
 set_propagated_clock [all_clocks]
 
 set out [open $::env(HOLD_REPORT) w]
@@ -53,6 +58,7 @@ if {$::env(HOLD_STEP) eq "pick"} {
     close $pins
 }
 
+report_parasitic_annotation
 set input [open $::env(HOLD_PINS)]
 foreach name [split [string trim [read $input]] "\n"] {
     set pin [get_pins $name]

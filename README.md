@@ -114,45 +114,52 @@ The simulation has no cell delays (`scripts/four_state.sh`, r13, 7e66725), and t
 | doc/ | specification, interface description, design review, implementation flow, integration manual |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench, the edge-store entry bench, the four-state and scan benches, and the macro simulation models |
-| eco/ | the RTL and testbench patches of release 1.2, which make applies to a copy under build/apb_error |
 | model/ | bit-exact reference model, its tests and the case generator |
 | tests/cases/ | generated bench cases and the flow checks' bad inputs |
 | constraints/ | SDC for the modes `func` and `shift`, and the flow's SDC built on func |
-| flow/ | OpenROAD-flow-scripts configuration, stage hooks, floorplan, power grid, scan stitch, clock trunk and balancing, hold sessions, ECO stage, release 1.2's functional ECO, hand-off views |
-| scripts/ | CI and sign-off drivers, the floorplan, scan, final-layout and clock checks, and the simulations |
-| signoff/ | sign-off configurations of release 1.1 and of the release 1.2 ECO with their common part, locked limits and the pending list |
+| flow/ | OpenROAD-flow-scripts configuration, stage hooks, floorplan, spare cells, power grid, scan stitch, clock trunk and balancing, hold sessions, ECO stage, the functional-ECO scripts, hand-off views |
+| scripts/ | CI and sign-off drivers, the floorplan, scan, spare-cell, final-layout and clock checks, and the simulations |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
 | runs/ | table of runs, a record of each run that decided something, and runs/signoff.csv |
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Icarus Verilog, Verilator, KLayout, Python 3.11 with pytest, and the ASAP7 kit of the flow.
-Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr_eco.toml` signs release 1.2 off, and of `signoff/dragontail_cdr.toml` release 1.1.
+Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr.toml` signs the block off.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off lock, design, bench, mutants and coverage, the flow through global placement with its checks, sign-off's early checks on the placed database, the floorplan and scan check, and the patched copy's lock, design and bench; it ends with a line `N passed, M failed` |
-| `make signoff` | release 1.1's flow to GDS, the release 1.2 ECO on its final database, then `scripts/signoff.sh`: the sign-off command in both modes at both corners, the clock report and crossing summary, the final-layout check, the patch size check and the four-state and scan shift simulations of the ECO'd layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make signoff-1.1` | the same for release 1.1's own final layout and configuration |
-| `make eco-source`, `eco-synth`, `eco-functional`, `eco-final` | the release 1.2 ECO step by step: the patched copy, its synthesis, the patch, placement, hold and route on release 1.1's final database, and the final stage of the variant apb_error |
-| `make eco-cases` | the patch size check and the patch comparison, each on its bad input |
+| `make ci` | the test command: model tests, sign-off lock, design, bench, mutants and coverage, the flow through global placement with its checks, sign-off's early checks on the placed database, the floorplan and scan check and the spare-cell check; it ends with a line `N passed, M failed` |
+| `make signoff` | the flow to GDS, then `scripts/signoff.sh`: the sign-off command in both modes at both corners, the clock report and crossing summary, the final-layout check, the spare-cell check and the four-state and scan shift simulations of the final layout; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stage by stage under build/flow (doc/flow.rst); a stage reruns when the content of its inputs changes |
-| `make place-report`, `cts-report`, `grt-report`, `route-report` | timing of a stage at SS and FF, one corner a session |
+| `make place-report`, `cts-report`, `grt-report`, `route-report` | timing of a stage at SS and FF, one corner a session; place-report also draws the placement with the spare clusters |
+| `make check-spares` | the spare cells of SPARE_DB by kind and cluster, their mix, ties, scan and spread, and that none changed since their placement (`SPARE_FLAGS=--legalized` judges the logic cells' distance too) |
+| `make spare-power` | the spare cells' leakage at SS against the block's (SPARE_DB) |
+| `make hold-parasitics` | hold at FF of the APB registers' worst endpoints (HOLD_MODE, shift by default) on the ECO stage's database, with its extraction, without the parasitics of their paths and with the placement estimate there |
 | `make clock-report` | insertion, skew, crossing pairs and groups and port registers at SS and FF, from the extraction read back as SPEF (CLOCK_DB, by default the final database) |
 | `make crossing-skew`, `make crossing-summary` | the clock arrival difference of every crossing pair at SS and FF against 80 ps, with the clock reports or from the ones already written |
-| `make views`, `make views-check`, `make views-cases` | the hand-off views from the ECO'd final database (doc/integration.rst), their read-backs, and each read-back on its bad input |
+| `make views`, `make views-check`, `make views-cases` | the hand-off views from the final database (doc/integration.rst), their read-backs, and each read-back on its bad input |
 | `make check-final` | SLVT share, outline, utilization and instance count of the final database (FINAL_DB) |
 | `make check-floorplan`, `make check-cases` | the floorplan and scan check, and every own check on its bad input under tests/cases/flow |
 | `make layout-picture` | a picture of the final GDS |
 | `make cases` | regenerates tests/cases from the reference model |
 | `scripts/four_state.sh rtl` or `scripts/four_state.sh NETLIST or ODB` | the four-state reset simulation in Icarus |
 | `scripts/scan_shift.sh [NETLIST or ODB] [STITCH_REPORT]` | shifts patterns through every scan chain |
-| `make function`, `make function-eco` | sign-off's function checks alone, of release 1.1 and of the patched copy |
+| `make function` | sign-off's function checks alone |
 
 build/ is a link to a folder under /var/cache on the machine that runs the flow, so a fresh checkout starts empty.
-On 8 threads release 1.1's stages took about 2 hours 6 minutes from a clean checkout to GDS in r12 (71 minutes of it in detailed routing) and its ECO stage with the hold route 69 minutes in r13; r14 took 3 hours 3 minutes for all of `make signoff`.
-The release 1.2 ECO took about 69 minutes in r15 on 6 threads, 52 of them in the detailed route of the changed nets, and its sign-off 39 minutes.
+
+An earlier release is rebuilt from a clean checkout of its tag, with build/ linked to an empty folder of its own:
+
+```
+git clone REPOSITORY dragontail-1.2 && cd dragontail-1.2 && git checkout v1.2
+mkdir -p /var/cache/dragontail/v1.2-build && ln -s /var/cache/dragontail/v1.2-build build
+make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+```
+
+At `v1.1` this builds release 1.1 and signs it off; at `v1.2` it builds release 1.1's stages, makes the release 1.2 ECO on its final database and signs the ECO'd layout off.
 
 ## Open items
 
