@@ -144,6 +144,9 @@ if {$repair eq "setup"} {
         }
         set swaps 0
         dict for {driver inst} $drivers {
+            if {[$inst isDoNotTouch]} {
+                continue
+            }
             set master [[$inst getMaster] getName]
             set twin [[ord::get_db] findMaster [regsub {_L$} $master _SL]]
             if {[regexp {_L$} $master] && $twin ne "NULL"} {

@@ -38,8 +38,12 @@ foreach pin [all_registers -clock_pins] {
 set_clock_uncertainty -hold 28 $sram_clock_pins
 
 # every register and SRAM must be clocked, or its paths are not repaired
+# The spare flops' clocks are tied low by design.
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
+    if {[string match spare_c*_dff [get_full_name [get_cells -of_objects $pin]]]} {
+        continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         lappend unclocked [get_full_name $pin]

@@ -185,6 +185,7 @@ set failure [catch {
     set kind_of {}
     set sinks {}
     set unclocked {}
+    set spares 0
     foreach pin [all_registers -clock_pins] {
         set inst [$pin instance]
         set cell [get_property $inst ref_name]
@@ -192,6 +193,11 @@ set failure [catch {
             continue
         }
         set name [get_full_name $inst]
+        # spare flops, whose clock is tied low
+        if {[string match spare_c*_dff $name]} {
+            incr spares
+            continue
+        }
         if {![string match fakeram_* $cell] && ![regexp {^(DFFH|DFFASRH|SDFH)} $cell]} {
             error "$name is a $cell, whose active clock edge this report does not know"
         }
@@ -254,6 +260,7 @@ set failure [catch {
             set worst_skew [list [expr {$latest - $earliest}] $clock]
         }
     }
+    lappend body "" "$spares spare flops with the clock tied low left out"
     if {[llength $unclocked]} {
         lappend body "" "[llength $unclocked] registers without a clock, first [lindex $unclocked 0]"
     }
