@@ -2,9 +2,10 @@
 # Read from flow.mk. Each session loads one corner and one mode of the sign-off constraints with
 # extracted parasitics and reads the previous session's database. The sessions at FF and the shift
 # session at SS report hold and setup, and the last session mends func setup at SS by threshold-voltage
-# swaps, which leave the routing as it is. The swaps are made on the routed database as written, then
-# every endpoint whose hold slack at FF in func lies below ECO_HOLD_MARGIN gets delay buffers, routed on
-# their own nets (flow/eco_hold.tcl), and the four sessions report the result again.
+# swaps, which leave the routing as it is. The swaps are made on the routed database as written. Then
+# hold is mended at FF and SS in func and shift, one session each, by delay buffers in front of every
+# endpoint below ECO_HOLD_MARGIN (flow/eco_functional.tcl, step hold), the new nets are routed in one
+# session (step route), and the four report sessions time the result again.
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RECORD = $(FLOW_REPORTS)/5_4_eco.txt
 ECO_SETUP_MARGIN ?= 5
@@ -17,15 +18,23 @@ eco_session = $(call flow_time,eco $(1) $(2) $(3)) $(ORFS_LAYOUT) run \
 	ECO_IN=$(4) ECO_OUT=$(ECO_WORK)/$(1)_$(2).odb ECO_CORNER=$(1) ECO_MODE=$(2) ECO_REPAIR=$(3) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_RECORD=$(ECO_RECORD) ECO_LIBERTY=$(ECO_WORK)/liberty
 
+eco_hold = $(call flow_time,eco hold $(1) $(2)) $(ORFS_LAYOUT) run \
+	RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$(1)_$(2) ECO_STEP=hold \
+	ECO_IN=$(3) ECO_OUT=$(ECO_WORK)/hold_$(1)_$(2).odb ECO_CORNER=$(1) ECO_MODE=$(2) \
+	ECO_SPEF=$(ECO_WORK)/routed_$(1)_$(2).spef ECO_LIBERTY=$(ECO_WORK)/liberty \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_RECORD=$(ECO_RECORD)
+
 $(eval $(call content_stamp,eco,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \
 	$(PROJECT_DIR)/flow/eco.mk $(PROJECT_DIR)/flow/eco_repair.tcl $(PROJECT_DIR)/flow/eco_apply.tcl \
-	$(PROJECT_DIR)/flow/eco_hold.tcl,$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_route.odb))
+	$(PROJECT_DIR)/flow/eco_functional.tcl,$(LAYOUT_SETTINGS),$(FLOW_RESULTS)/5_route.odb))
 
 .PHONY: eco
 
 eco: $(FLOW_RESULTS)/5_4_eco.odb
 
+# The report sessions after the hold ECO write their extractions under the same names, so the hold
+# sessions read copies of the routed database's.
 $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc &: $(FLOW_STAMPS)/eco.sha
 	rm -rf $(ECO_WORK) $(ECO_RECORD) $(FLOW_RESULTS)/5_4_eco.odb
 	mkdir -p $(ECO_WORK)
@@ -33,13 +42,19 @@ $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc &: $(FLOW_STAMPS)/eco.sh
 	$(call eco_session,fast,shift,none,$(ECO_WORK)/fast_func.odb)
 	$(call eco_session,slow,shift,none,$(ECO_WORK)/fast_shift.odb)
 	$(call eco_session,slow,func,setup,$(ECO_WORK)/slow_shift.odb)
+	for session in fast_func fast_shift slow_shift slow_func; do \
+		cp $(ECO_WORK)/$$session.spef $(ECO_WORK)/routed_$$session.spef || exit 1; done
 	$(call flow_time,eco swaps) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_apply.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_apply ECO_ROUTED=$(FLOW_RESULTS)/5_route.odb ECO_RECORD=$(ECO_RECORD) \
 		ECO_OUT=$(ECO_WORK)/swapped.odb
-	$(call flow_time,eco hold) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_hold ECO_IN=$(ECO_WORK)/swapped.odb ECO_SPEF=$(ECO_WORK)/fast_func.spef \
-		ECO_LIBERTY=$(ECO_WORK)/liberty ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) \
-		ECO_RECORD=$(ECO_RECORD) ECO_OUT=$(ECO_WORK)/hold.odb
+	$(call eco_hold,fast,func,$(ECO_WORK)/swapped.odb)
+	$(call eco_hold,fast,shift,$(ECO_WORK)/hold_fast_func.odb)
+	$(call eco_hold,slow,func,$(ECO_WORK)/hold_fast_shift.odb)
+	$(call eco_hold,slow,shift,$(ECO_WORK)/hold_slow_func.odb)
+	$(call flow_time,eco hold route) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_functional.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_route ECO_STEP=route ECO_IN=$(ECO_WORK)/hold_slow_shift.odb \
+		ECO_NETS="$(addprefix $(ECO_WORK)/,hold_fast_func.nets hold_fast_shift.nets hold_slow_func.nets \
+		hold_slow_shift.nets)" ECO_OUT=$(ECO_WORK)/hold.odb ECO_RECORD=$(ECO_RECORD)
 	printf '\n%s\n' 'after the hold ECO' >> $(ECO_RECORD)
 	$(call eco_session,fast,func,none,$(ECO_WORK)/hold.odb)
 	$(call eco_session,fast,shift,none,$(ECO_WORK)/hold.odb)

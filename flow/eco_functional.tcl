@@ -1,4 +1,4 @@
-# functional ECO on the final database
+# ECO steps on a routed database: placement of a patch, hold buffers and the route of the changed nets
 # No session here extracts the database, because extract_parasitics drops the detailed router's patch
 # wires (r10). The hold sessions read the SPEF that the report sessions wrote of the start database.
 set start [clock seconds]
@@ -119,6 +119,7 @@ if {$step eq "hold"} {
     }
     read_db $::env(ECO_IN)
     set block [ord::get_db_block]
+    remove_fillers
     # the net names that the report sessions' SPEF uses (flow/eco_repair.tcl)
     foreach net [$block getNets] {
         set name [$net getName]
