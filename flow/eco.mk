@@ -10,7 +10,7 @@ ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RECORD = $(FLOW_REPORTS)/5_4_eco.txt
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
-ECO_HOLD_LIMIT ?= 50
+ECO_HOLD_LIMIT ?= 100
 ECO_SLEW_LIMIT ?= 320
 
 eco_session = $(call flow_time,eco $(1) $(2) $(3)) $(ORFS_LAYOUT) run \
