@@ -163,13 +163,37 @@ Its repair swaps cells to their twins of another threshold voltage only, which s
 The sessions only decide, because extract_parasitics drops the detailed router's patch wires from the database it works on, and ``flow/eco_apply.tcl`` makes the recorded swaps on the routed database as written.
 The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the figures of each session before and after and every cell swapped.
 
-Hold that the flow's margins before routing did not cover is mended after the swaps by ``flow/eco_hold.tcl``, at FF in func, with the FF session's SPEF of the same wires.
-Every endpoint with a hold slack below ``ECO_HOLD_MARGIN`` (5 ps) gets BUFx2 delay buffers in front of its pin, one at a time until the slack reaches the margin, at most four an endpoint and 50 endpoints in all (more stops the stage with an error).
-The fillers come out, every other cell is locked where it stands, the new buffers are legalized, the nets whose pins changed lose their wires, and the global and detailed routers route them again; the fillers then go back.
-The session never extracts, because extraction drops the router's patch wires from the database it works on.
-The four sessions then report the result again, and their figures after the hold ECO close the record.
+Hold that the flow's margins before routing did not cover is mended after the swaps, at FF and SS in func and shift, one session each, by the hold step of ``flow/eco_functional.tcl`` with the routed database's SPEF of that corner.
+Every endpoint with a hold slack below ``ECO_HOLD_MARGIN`` (5 ps) gets BUFx2 delay buffers in front of its pin, one at a time until the slack reaches the margin, at most four an endpoint and 100 endpoints a session (more stops the stage with an error).
+The fillers come out, every other cell is locked where it stands, and the new buffers are legalized.
+The route step then takes up every net that a hold session made or changed, and the global and detailed routers route them again; the fillers then go back.
+No session extracts, because extraction drops the router's patch wires from the database it works on.
+The four report sessions then report the result again, and their figures after the hold ECO close the record.
+
+Release 1.1's stage mended func at FF alone.
+On release 2.0's routed database (r19) shift hold was -6.4 ps at FF on six endpoints and -3.8 ps at SS, on scan inputs into the first flop of a chain, scan hops and APB register inputs, and 64 endpoints lay below 5 ps in shift at FF, so every mode and corner now has its session.
 In r12 the route had left hold at -5.2 ps at FF on scan_in paths into two first-of-chain flops; 18 endpoints were below 5 ps and took 22 buffers.
 An incremental route of 327 hold buffers on r09 had not converged (575,979 violations at 30% of the first pass, where the unchanged routed database of r08 had 14). That session had extracted its database before routing, and extraction drops the patch wires, which is the likely cause; no run has tried it again that way to confirm it.
+
+Route time of an ECO
+--------------------
+
+The detailed router's first two passes go over every tile of the die, however few nets changed, and they are most of an ECO route's time.
+In r19 the hold ECO routed 3 nets again, and its log gives, on 8 threads:
+
+=========================  ==========  ==========  ===============================================
+step                       ECO, r19    full route  work
+=========================  ==========  ==========  ===============================================
+pin access                 3:00        2:45        every unique instance pattern
+track assignment           0:12        0:13
+pass 0                     8:04        11:23       every tile; ECO 52 violations, full 15,098
+pass 1                     8:09        11:29       every tile; ECO 38, full 1,816
+passes 2 to 5              1:39        7:45        only tiles with violations; ECO 0 after pass 5
+=========================  ==========  ==========  ===============================================
+
+So 16 of the ECO route's 21 minutes went to the two passes over the whole die, in which the router takes up the unchanged nets of each tile again and leaves some fifty spacing and short markers on M1 to M4 that the later passes clear.
+The log of release 1.2's route of 63 nets (r16, 49 minutes beside other runs) is no longer on the machine, so its split was not read; the same two passes are the likely cause.
+The command has no setting that limits these passes to the tiles of the changed nets, so the route step is left as it is.
 
 Functional ECO
 ==============

@@ -1,5 +1,67 @@
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
+# registers on branch nets
+# The tree builder can hang a register on a net that also feeds tree buffers, a level above the leaves,
+# where it is clocked about a leaf buffer's delay early (r19: u_tie_store.drain_data[2] on a clk_div4
+# branch, 30 ps before the rest of its crossing group, whose limit is 25 ps). Each such register moves to
+# the nearest leaf net of its tree, one whose buffer feeds only sinks.
+proc feeds_tree_buffers {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]] &&
+            [[$inst findITerm Y] getNet] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+set block [ord::get_db_block]
+foreach root $::clock_root_nets {
+    set branches {}
+    set leaves {}
+    foreach net [tree_leaf_nets [$block findNet $root]] {
+        if {[feeds_tree_buffers $net]} {
+            lappend branches $net
+        } else {
+            lappend leaves $net
+        }
+    }
+    foreach net $branches {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || [string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            # the tree's dummy loads drive nothing and stay where the builder put them
+            set drives 0
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    set drives 1
+                }
+            }
+            if {!$drives} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set best ""
+            foreach leaf $leaves {
+                lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                utl::error FLW 928 "cts_post: no leaf net of $root for [$inst getName]"
+            }
+            $iterm disconnect
+            $iterm connect $best
+            utl::info FLW 927 "cts_post: [$inst getName] moved from the branch net [$net getName] to the leaf net [$best getName]"
+        }
+    }
+}
+
 # macros onto the register tree
 # Each SRAM clock pin (25 fF, as much as some 40 register clock pins) gets a tree buffer of its own,
 # fed from the input net of the leaf buffer nearest to it, so that the macro is clocked with the
