@@ -232,6 +232,30 @@ A second call compares the patched database with the new netlist again by random
 The new cells start at the mean position of the placed cells and ports on their nets and are legalized into free sites with every other cell locked.
 Hold is mended as in the ECO stage of the flow, with BUFx2 buffers inserted one at a time before each endpoint below the margin, but in both modes and at both corners, one session each.
 The hold sessions read the SPEF that the report sessions wrote of the start database, and a changed net, whose parasitics the timer drops, is timed without wire load, which is pessimistic for hold.
+
+Release 1.2's hold session in shift at FF put 12 of its 13 buffers on APB register inputs that it read at 1.1 to 4.9 ps.
+``make hold-parasitics`` measured what missing parasitics do there, on release 2.0's ECO'd database of r19 in shift at FF, whose APB register inputs had not been mended in that mode.
+It times the twelve APB register endpoints with the lowest hold slack with the routed SPEF, again with the SPEF less every net on their worst hold paths, and again with those nets given the placement estimate.
+
+=========================================  ==========  ==================  =========
+endpoint (shift, FF)                       routed      without the paths'  estimate
+                                                       parasitics
+=========================================  ==========  ==================  =========
+``u_apb_regs.apb_prdata[3]/SI``            -5.60 ps    -18.05 ps           -1.91 ps
+``u_apb_regs.ui_q[0]/D``                   -3.34 ps    -12.56 ps           -4.61 ps
+``u_apb_regs.gains_q[1]/D``                -0.32 ps    -7.16 ps            -0.63 ps
+``u_apb_regs.levels_q[0]/D``               +0.22 ps    -8.73 ps            -0.95 ps
+``u_apb_regs.decoded_q/D``                 +1.03 ps    -0.81 ps            +1.68 ps
+``u_apb_regs.levels_q[18]/D``              +1.51 ps    -4.31 ps            +2.14 ps
+=========================================  ==========  ==================  =========
+
+The rows are six of the twelve; the others lie between these.
+Without parasitics a path reads 1.8 to 12.5 ps worse, and the placement estimate comes within 3.7 ps of the routed figure.
+The APB register inputs lie within a few picoseconds of zero in shift at FF with their routed parasitics too, because the APB ports reach them with no input delay in that mode, and release 1.1's sign-off had +1.8 ps there at worst.
+So most of release 1.2's twelve buffers mended real slacks under its 5 ps margin, and missing parasitics can account for at most the lowest readings; the cause is settled as a margin, not a timer artefact.
+A hold session that times nets whose pins changed should still give those nets the placement estimate instead of nothing (``estimate_parasitics -placement`` ahead of ``read_spef``, with the changed nets left out of the SPEF, as the third column was made).
+In release 2.0's ECO stage the same holds for the nets that an earlier hold session split, on which the timer warns (STA-1651) when it reads the routed SPEF.
+The change is not in release 2.0's flow, because it would have changed the ECO stage of the release run, and it stays open for the next ECO, whose hold sessions follow a patch.
 The route session takes each listed net off one pin and puts it back after the incremental global route has begun, because the global router follows only the nets that change in its own session, and removes its old wire.
 No session of the ECO extracts the database it writes.
 
