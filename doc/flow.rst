@@ -123,8 +123,10 @@ The tree builder then builds four trees, one below each of the root nets ``clk_i
 Its obstruction-aware mode is turned off, because it moved branch buffers that fell over a macro back towards the root, up to 130 um from their leaves in the channels between the SRAMs.
 Legalization instead puts such a buffer into the nearest channel row.
 
-``flow/cts_post.tcl`` then does four things, at SS with the placement estimate:
+``flow/cts_post.tcl`` then does five things, at SS with the placement estimate:
 
+- A register that the tree builder hung on a branch net, one that also feeds tree buffers, moves to the nearest leaf net of its tree.
+  Such a register is clocked about a leaf buffer's delay early: in r19 ``u_tie_store.drain_data[2]`` sat on a clk_div4 branch 30 ps before the other 281 registers of its crossing group, whose limit is 25 ps.
 - Each SRAM clock pin gets a tree buffer of its own, fed from the input net of the nearest leaf buffer of its clock.
   An SRAM clock pin is 25 fF, as much as some 40 register clock pins, and hung on a leaf net it slowed that leaf's buffer: in r10 the clk_div2 SRAMs were clocked up to 21 ps after the clk_div2 mean (extracted).
   The buffer's size (BUFx12, BUFx16f or BUFx24) is the one that clocks the SRAM nearest to the mean arrival at the registers of that leaf; in r12 BUFx16f for 11 of the 12 SRAMs, which put them 0.3 to 2.5 ps from their leaf's registers, against 7.7 to 10.1 ps with a BUFx12.
@@ -179,19 +181,19 @@ Route time of an ECO
 --------------------
 
 The detailed router's first two passes go over every tile of the die, however few nets changed, and they are most of an ECO route's time.
-In r19 the hold ECO routed 3 nets again, and its log gives, on 8 threads:
+The logs of r19's hold ECO, which routed 3 nets again, and of r22's, which routed 144, give on 8 threads:
 
-=========================  ==========  ==========  ===============================================
-step                       ECO, r19    full route  work
-=========================  ==========  ==========  ===============================================
-pin access                 3:00        2:45        every unique instance pattern
-track assignment           0:12        0:13
-pass 0                     8:04        11:23       every tile; ECO 52 violations, full 15,098
-pass 1                     8:09        11:29       every tile; ECO 38, full 1,816
-passes 2 to 5              1:39        7:45        only tiles with violations; ECO 0 after pass 5
-=========================  ==========  ==========  ===============================================
+=========================  ==========  ==========  ==========  ===============================================
+step                       r19, 3      r22, 144    r19, all    work
+=========================  ==========  ==========  ==========  ===============================================
+pin access                 3:00        3:21        2:45        every unique instance pattern
+track assignment           0:12        0:13        0:13
+pass 0                     8:04        8:58        11:23       every tile; r19 52 violations, r22 146, full 15,098
+pass 1                     8:09        9:08        11:29       every tile; r19 38, r22 49, full 1,816
+passes 2 to 5              1:39        2:11        7:45        only tiles with violations, down to 0
+=========================  ==========  ==========  ==========  ===============================================
 
-So 16 of the ECO route's 21 minutes went to the two passes over the whole die, in which the router takes up the unchanged nets of each tile again and leaves some fifty spacing and short markers on M1 to M4 that the later passes clear.
+So 16 of r19's 21 minutes and 18 of r22's 24 went to the two passes over the whole die, nearly the same for 3 nets as for 144, in which the router takes up the unchanged nets of each tile again and leaves 50 to 150 spacing and short markers (M1 to M4 in r19) that the later passes clear.
 The log of release 1.2's route of 63 nets (r16, 49 minutes beside other runs) is no longer on the machine, so its split was not read; the same two passes are the likely cause.
 The command has no setting that limits these passes to the tiles of the changed nets, so the route step is left as it is.
 

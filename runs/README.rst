@@ -3,8 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record here.
-runs/signoff.csv holds the main figures of r16 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16.
+runs/signoff.csv holds the main figures of r22 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16 and r19.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -25,6 +25,12 @@ r13  7e66725  ECO, sign-off       +16.1 ps, met       met                +5.4 ps
 r14  afcbc7c  GDS, sign-off       +16.1 ps, met       met                +5.4 ps       0           0           54,040 standard cells, as r13
 r15  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps       0           0           54,065 standard cells, 7,311 um2
 r16  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps       0           0           54,065 standard cells, 7,311 um2
+r17  62014ba  detailed placement  +6.2 ps, met        met                not repaired  not routed  not routed  49,527 standard cells with 1,206 spare, 6,890 um2
+r18  99d044a  clock tree          as r17, placed      as r17             FLW-0942      not routed  not routed  stopped in the first hold session
+r19  4f74b2d  GDS, sign-off       +19.6 ps, met       met                -5.6 ps shift  0           0           54,703 standard cells, 7,391 um2
+r20  833514c  placement           stopped by hand     not run            not run       not routed  not routed  stopped for the ECO endpoint limit
+r21  7767ef2  ECO stage           not read            not read           not read      0           not read    stopped to give r22 the cores
+r22  35cebaa  GDS, sign-off       +21.6 ps, met       met                +5.2 ps       0           0           54,798 standard cells with 1,206 spare, 7,398 um2; electrical fails
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -42,3 +48,8 @@ r13 took r12's routed database through the ECO stage with hold buffers and drive
 r14 built release 1.1 (commit afcbc7c) from a clean checkout without interruption and confirmed r13's figures.
 r15 developed release 1.2's functional ECO on r13's final database in a working build; its first try left 27 nets unrouted and reused a wrong net, and its second, with the fixes of commits 14a8edc and ac76ccc, passed sign-off.
 r16 made release 1.2 from a clean checkout by make signoff with --record and gave SIGNOFF PASS with r15's figures.
+r17 placed release 2.0's merged RTL with the spare clusters in a working build and judged them at placement (runs/r17_spare_placement.rst).
+r18 was the first release 2.0 run from a clean checkout and stopped in the first hold session on the spare flops' tied clocks (runs/r18_hold_session_stop.rst).
+r19 built release 2.0 from a clean checkout to sign-off, which failed shift hold at TT and FF, and the clock report one crossing group (runs/r19_shift_hold_and_group.rst).
+r20 (commit 833514c) was stopped in placement for the ECO stage's endpoint limit, and r21 (commit 7767ef2) was stopped in its ECO stage once the tree fix of commit 35cebaa had been checked on r22's tree, to give r22 the cores.
+r22 built release 2.0 from a clean checkout by one make signoff with --record: every check but electrical (12 pins at 0.326 ns against 0.32 ns at FF) passed, and the own checks but sign-off (runs/r22_release_2_0.rst).
