@@ -7,7 +7,7 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 ![final layout of release 2.0, r22](runs/r22_final.png)
 
 Release 2.0 is **not signed off**, and release 1.2 (tag `v1.2`) stays the signed-off release.
-In r22 (runs/r22_release_2_0.rst), a clean checkout of commit 35cebaa with an empty build/, one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` built the block from synthesis to GDS in 1 hour 58 minutes and gave `SIGNOFF FAIL dragontail_cdr (not signed off): 27 passed; failed: electrical` in the modes `func` and `shift` at SS, TT and FF, and the project's own checks after it gave `7 passed, 1 failed`, the one failure being sign-off itself.
+In r22 (runs/r22_release_2_0.rst), a clean checkout of commit 35cebaa with an empty build/, one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran from synthesis to the last own check in 1 hour 58 minutes, and sign-off gave `SIGNOFF FAIL dragontail_cdr (not signed off): 27 passed; failed: electrical` in the modes `func` and `shift` at SS, TT and FF, and the project's own checks after it gave `7 passed, 1 failed`, the one failure being sign-off itself.
 Setup and hold pass in both modes at all three corners, and every other check passes, lock, equiv, rtl, drc, lvs, power, ir, goals and mutants among them; electrical fails on 12 pins of one net whose transition at FF is 0.3203 to 0.3260 ns against 0.32 ns. `signoff run signoff/dragontail_cdr.toml --release` was not run, because it cannot pass with a check failing, and release 2.0 is not tagged.
 signoff/pending is one row, the transition miss with its figure and cause.
 
