@@ -19,7 +19,7 @@ With segments handled at each height and the grid drawn from edge to edge, the f
 Placement
 =========
 
-Timing is that of ``make place-report`` (func constraints, ideal clocks), against r07, the placement of release 1.1's frozen RTL.
+Timing is that of ``make place-report`` (the func constraints with their 5% derates and uncertainty, the scan flops and clock gates in place, ideal clocks), against r07, the placement of release 1.1's frozen RTL; the placement timing of r12, release 1.1's own run, was not recorded, so r07's stands for it.
 
 =====================================  ==========================  ==========================
 figure                                 r07 (release 1.1's RTL)     r17
