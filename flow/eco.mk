@@ -3,9 +3,10 @@
 # extracted parasitics and reads the previous session's database. The sessions at FF and the shift
 # session at SS report hold and setup, and the last session mends func setup at SS by threshold-voltage
 # swaps, which leave the routing as it is. The swaps are made on the routed database as written. Then
-# hold is mended at FF and SS in func and shift, one session each, by delay buffers in front of every
-# endpoint below ECO_HOLD_MARGIN (flow/eco_functional.tcl, step hold), the new nets are routed in one
-# session (step route), and the four report sessions time the result again.
+# FF and SS in func and shift get one session each (flow/eco_functional.tcl, step hold): the driver of
+# a net still over the transition limit gets a stronger cell, and delay buffers go in front of every
+# endpoint below ECO_HOLD_MARGIN. The changed nets are routed in one session (step route), and the four
+# report sessions time the result again.
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RECORD = $(FLOW_REPORTS)/5_4_eco.txt
 ECO_SETUP_MARGIN ?= 5
@@ -22,7 +23,8 @@ eco_hold = $(call flow_time,eco hold $(1) $(2)) $(ORFS_LAYOUT) run \
 	RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$(1)_$(2) ECO_STEP=hold \
 	ECO_IN=$(3) ECO_OUT=$(ECO_WORK)/hold_$(1)_$(2).odb ECO_CORNER=$(1) ECO_MODE=$(2) \
 	ECO_SPEF=$(ECO_WORK)/routed_$(1)_$(2).spef ECO_LIBERTY=$(ECO_WORK)/liberty \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_RECORD=$(ECO_RECORD)
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_LIMIT=$(ECO_HOLD_LIMIT) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) \
+	ECO_RECORD=$(ECO_RECORD)
 
 $(eval $(call content_stamp,eco,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
 	$(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc \

@@ -133,6 +133,110 @@ if {$step eq "hold"} {
     source $::env(PROJECT_DIR)/constraints/$mode.sdc
     set_propagated_clock [all_clocks]
 
+    # transition: stronger drivers
+    # A threshold-voltage swap at SS leaves the routing as it is, but it can fall short where the wire
+    # is most of a net's load (r22: net4013, 58 loads and 27 fF of wire, 12 pins at 320.3 to 326.0 ps at
+    # FF after the swap). Each session here therefore gives the driver of a net over the limit the
+    # smallest stronger cell of the same function and threshold voltage that brings every pin of the net
+    # under it, timed with the routed parasitics. The resized cell is legalized with the hold buffers,
+    # and its nets are routed again. The limit is read 2% tighter than the Liberty's, as in the swap
+    # session (flow/eco_repair.tcl).
+    set slew_limit [expr {0.98 * $::env(ECO_SLEW_LIMIT)}]
+    set_max_transition $slew_limit [current_design]
+    proc slew_violators {} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators
+        set text [sta::redirect_string_end]
+        set pins {}
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            } elseif {[regexp {VIOLATED} $line]} {
+                error "eco_functional: unparsed slew line: $line"
+            }
+        }
+        return $pins
+    }
+    proc worst_slew {net} {
+        set worst 0.0
+        foreach pin [get_pins -of_objects $net] {
+            set value [get_property $pin slew_max]
+            if {![string is double -strict $value]} {
+                error "eco_functional: no slew at [get_full_name $pin] ($value)"
+            }
+            set worst [expr {max($worst, $value)}]
+        }
+        return $worst
+    }
+    # masters of the same function and threshold voltage with a larger drive, weakest first
+    proc stronger_masters {master} {
+        set pattern {^(.+)x([0-9]+)(p[0-9]+)?(f?)_(ASAP7_75t_[A-Z]+)$}
+        if {![regexp $pattern $master -> function whole part fast flavor]} {
+            return {}
+        }
+        set drive [expr {double($whole) + ($part eq "" ? 0 : double("0.[string range $part 1 end]"))}]
+        set found {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach other [$lib getMasters] {
+                set name [$other getName]
+                if {![regexp $pattern $name -> f w p x v] || $f ne $function || $v ne $flavor} {
+                    continue
+                }
+                set d [expr {double($w) + ($p eq "" ? 0 : double("0.[string range $p 1 end]"))}]
+                set barred 0
+                foreach rule $::env(DONT_USE_CELLS) {
+                    if {[string match $rule $name]} {
+                        set barred 1
+                    }
+                }
+                if {$d > $drive && !$barred && [llength [get_lib_cells -quiet */$name]]} {
+                    lappend found [list $d $name]
+                }
+            }
+        }
+        return [lmap entry [lsort -real -index 0 [lsort -index 1 $found]] {lindex $entry 1}]
+    }
+    set resized {}
+    set drivers [dict create]
+    foreach name [slew_violators] {
+        set net [get_nets -of_objects [get_pins $name]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] $net
+        }
+    }
+    puts $record "\ntransition: $corner corner, $mode mode, [dict size $drivers] drivers of nets over\
+        [format %.1f $slew_limit] ps"
+    dict for {name net} $drivers {
+        set inst [$block findInst $name]
+        set old [[$inst getMaster] getName]
+        set before [worst_slew $net]
+        if {[$inst isDoNotTouch]} {
+            close $record
+            utl::error FLW 977 "eco_functional: $name drives a net at $before ps but is dont_touch"
+        }
+        set chosen ""
+        foreach master [stronger_masters $old] {
+            replace_cell $name [get_full_name [lindex [get_lib_cells */$master] 0]]
+            if {[worst_slew $net] <= $slew_limit} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            close $record
+            utl::error FLW 978 "eco_functional: no stronger cell than $old brings the net of $name under\
+                $slew_limit ps ($before ps)"
+        }
+        lappend resized $inst
+        puts $record [format "  %s %s -> %s: %.1f -> %.1f ps" $name $old $chosen $before [worst_slew $net]]
+    }
+    set left [slew_violators]
+    if {[llength $left]} {
+        close $record
+        utl::error FLW 979 "eco_functional: [llength $left] pins over $slew_limit ps after resizing: $left"
+    }
+    puts $record "transition: no pin over [format %.1f $slew_limit] ps"
+
     proc hold_slack {pin} {
         set value [get_property $pin slack_min]
         if {![string is double -strict $value]} {
@@ -169,6 +273,9 @@ if {$step eq "hold"} {
         dict set existing [$inst getName] 1
     }
     set locked [lock_placed $block]
+    foreach inst $resized {
+        $inst setPlacementStatus PLACED
+    }
     set index 0
     foreach pin $endpoints {
         set before [hold_slack $pin]
@@ -196,7 +303,7 @@ if {$step eq "hold"} {
         }
     }
     puts $record "buffers added [llength $added]: [join [lmap inst $added {$inst getName}] {, }]"
-    if {[llength $added]} {
+    if {[llength $added] || [llength $resized]} {
         detailed_placement
     }
     foreach inst $locked {
@@ -204,10 +311,16 @@ if {$step eq "hold"} {
     }
     check_placement -verbose
     global_connect
+    set units [$block getDbUnitsPerMicron]
+    foreach inst $resized {
+        lassign [$inst getLocation] x y
+        puts $record [format "resized %s at %.3f %.3f um" [$inst getName] [expr {double($x) / $units}] \
+            [expr {double($y) / $units}]]
+    }
 
     # nets for the route session
     set channel [open [file rootname $::env(ECO_OUT)].nets w]
-    puts $channel [join [touched_nets $added] \n]
+    puts $channel [join [touched_nets [concat $added $resized]] \n]
     close $channel
     puts $record "session time [expr {[clock seconds] - $start}] s"
     close $record

@@ -184,6 +184,8 @@ if {[dict size $masters] != [llength [$block getInsts]]} {
 foreach line [figures after] {
     puts $record $line
 }
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+puts $record "pins over the transition limit of $::env(ECO_SLEW_LIMIT) ps: [llength [slew_violators]]"
 puts $record "cells swapped [expr {[llength $swapped] / 3}]"
 foreach {name old new} $swapped {
     puts $record "  swapped $name $old -> $new"
