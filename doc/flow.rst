@@ -19,7 +19,7 @@ clock tree         4_1_cts                 trunk, trees, SRAM clock pins, root b
 hold               4_2_pclk to 4_cts       APB tree balancing in shift, hold repair by mode and corner
 global route       5_1_grt                 global route, setup repair
 detailed route     5_route                 detailed route and filler cells
-ECO                5_4_eco                 timing of the routed database by mode and corner, setup by Vt swaps, hold by buffers
+ECO                5_4_eco                 timing of the routed database by mode and corner, setup by Vt swaps, transition by Vt swaps and resizing, hold by buffers
 final              6_final                 fill, report, GDS, netlist
 =================  ======================  =================================================================
 
@@ -167,10 +167,17 @@ The record of the stage is ``5_4_eco.txt`` in the flow's report folder, with the
 
 Hold that the flow's margins before routing did not cover is mended after the swaps, at FF and SS in func and shift, one session each, by the hold step of ``flow/eco_functional.tcl`` with the routed database's SPEF of that corner.
 Every endpoint with a hold slack below ``ECO_HOLD_MARGIN`` (5 ps) gets BUFx2 delay buffers in front of its pin, one at a time until the slack reaches the margin, at most four an endpoint and 100 endpoints a session (more stops the stage with an error).
-The fillers come out, every other cell is locked where it stands, and the new buffers are legalized.
+Before its buffers, each of these sessions mends transition where the swaps fell short: the driver of every net with a pin over 98% of the 320 ps limit takes the smallest stronger cell of the same function and threshold voltage that brings every pin of the net under it, timed with the routed parasitics.
+A dont_touch driver, a net that no stronger cell brings under, or a pin still over after the resizes stops the stage with an error (FLW-0977 to FLW-0979).
+The fillers come out, every other cell is locked where it stands, and the new buffers and resized drivers are legalized.
 The route step then takes up every net that a hold session made or changed, and the global and detailed routers route them again; the fillers then go back.
 No session extracts, because extraction drops the router's patch wires from the database it works on.
-The four report sessions then report the result again, and their figures after the hold ECO close the record.
+The four report sessions then report the result again, and their figures after the hold ECO close the record, each with the count of pins over the transition limit.
+
+The resize came after r22. There the swap session had already made the driver of net4013 SLVT (place4018, BUFx5, 58 loads, 27 fF of wire), and 12 of its AO32 inputs were still at 320.3 to 326.0 ps at FF in sign-off, while the swap session, which times SS only, had let the stage go on.
+The net's pin capacitance is 22 to 24% higher at FF (25.7 to 31.8 fF against 21.1 to 25.6 fF at SS), and the wire is half the load, so the slew is worse there than at SS.
+On r22's swapped database with the routed FF parasitics, the fast func session read 326.0 ps at the worst pin, as sign-off did, and took BUFx10 (311.7 ps); BUFx24 would still read 304.9 ps.
+Run with a limit of 290 ps on the same database, the session stopped with FLW-0978 and wrote no database.
 
 Release 1.1's stage mended func at FF alone.
 On release 2.0's routed database (r19) shift hold was -6.4 ps at FF on six endpoints and -3.8 ps at SS, on scan inputs into the first flop of a chain, scan hops and APB register inputs, and 64 endpoints lay below 5 ps in shift at FF, so every mode and corner now has its session.
