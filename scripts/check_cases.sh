@@ -98,14 +98,19 @@ eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_cas
     > /dev/null 2>&1
 expect clock_skewed skew "$(grep -v 'not computed' "$build/clock_skewed.txt" 2>&1)"
 
-# crossing pairs of the same skewed tree at both corners
-eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_case_fast CLOCK_CORNER=fast \
-    CLOCK_DB=$build/clock_skewed.odb CLOCK_REPORT=$build/clock_skewed_fast.txt CLOCK_PAIRS=$build/clock_skewed_fast.tsv" \
-    > /dev/null 2>&1
-expect crossing_skew crossings "$(python3 "$scripts/crossing_skew.py" --slow-report "$build/clock_skewed.txt" \
-    --slow-pairs "$build/clock_skewed.tsv" --fast-report "$build/clock_skewed_fast.txt" \
-    --fast-pairs "$build/clock_skewed_fast.tsv" --table "$build/crossing_skew.tsv" \
-    --summary "$build/crossing_skew_summary.txt" 2>&1)"
+# crossing pairs at both corners, with a leaf of crossing registers behind ten buffers
+rm -f "$build"/crossing_skewed*
+openroad -python -no_splash -exit "$cases/crossing_skewed.py" "$clock_db" "$build/crossing_skewed.odb" \
+    > "$build/crossing_skewed.log" 2>&1
+for corner in slow fast; do
+    eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=crossing_case_$corner \
+        CLOCK_CORNER=$corner CLOCK_DB=$build/crossing_skewed.odb CLOCK_REPORT=$build/crossing_skewed_$corner.txt \
+        CLOCK_PAIRS=$build/crossing_skewed_$corner.tsv" > /dev/null 2>&1
+done
+expect crossing_skew crossings "$(python3 "$scripts/crossing_skew.py" --slow-report "$build/crossing_skewed_slow.txt" \
+    --slow-pairs "$build/crossing_skewed_slow.tsv" --fast-report "$build/crossing_skewed_fast.txt" \
+    --fast-pairs "$build/crossing_skewed_fast.tsv" --table "$build/crossing_skewed.tsv" \
+    --summary "$build/crossing_skewed_summary.txt" 2>&1)"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
