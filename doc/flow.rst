@@ -201,6 +201,7 @@ passes 2 to 5              1:39        2:11        7:45        only tiles with v
 =========================  ==========  ==========  ==========  ===============================================
 
 So 16 of r19's 21 minutes and 18 of r22's 24 went to the two passes over the whole die, nearly the same for 3 nets as for 144, in which the router takes up the unchanged nets of each tile again and leaves 50 to 150 spacing and short markers (M1 to M4 in r19) that the later passes clear.
+r22's route shared the machine with a CI run. Alone on it, r24's route of 146 nets took 1:54 for pin access and 5:39 and 5:52 for the two passes (violations 207 and 49), 15.3 minutes in all, so the two passes are still three quarters of the time.
 The log of release 1.2's route of 63 nets (r16, 49 minutes beside other runs) is no longer on the machine, so its split was not read; the same two passes are the likely cause.
 The command has no setting that limits these passes to the tiles of the changed nets, so the route step is left as it is.
 

@@ -4,7 +4,7 @@ dragontail-cdr integration manual
 
 dragontail-cdr is delivered as one flat hard block, ``dragontail_cdr``, of 233.226 x 145.800 um in ASAP7.
 An acquisition ASIC carries four of them, one for each input channel, each with its own ADC word, TIE stream and APB slave.
-Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, r10, the first closure run, r13, release 1.1's signed-off layout, r15, the release 1.2 ECO on it, or r22, release 2.0.
+Each figure below names the run that gave it: r08, the first full pass to GDS and sign-off, r10, the first closure run, r13, release 1.1's signed-off layout, r15, the release 1.2 ECO on it, or r24, release 2.0's signed-off layout (r22 before it).
 Figures of r08 and r10 stand where the final run has not been read for them.
 
 Views
@@ -231,7 +231,7 @@ In ``shift`` every input has a minimum input delay of 0 from the mean clk_in arr
 The block's own margin on that requirement is its hold slack in ``shift``.
 Release 1.1 had +6.6, +4.2 and +1.8 ps at SS, TT and FF (r13 and r14), the last on ``scan_in[6]`` into the first flip-flop of its chain.
 Release 1.2 mends every endpoint below 5 ps at FF and SS in both modes, and its worst hold in ``shift`` is +5.4 ps at FF on a path that does not start at a port, so every ``scan_in`` path has at least that (r15).
-Release 2.0's ECO stage mends every endpoint below 5 ps at FF and SS in both modes as well, and its hold in ``shift`` is +16.7, +10.3 and +5.2 ps at SS, TT and FF (r22).
+Release 2.0's ECO stage mends every endpoint below 5 ps at FF and SS in both modes as well, and its hold in ``shift`` is +16.2, +10.3 and +5.2 ps at SS, TT and FF (r24).
 Flat timing at the top reads hold inside a block a few picoseconds worse than the block alone, so the top should not spend this margin.
 
 Power
@@ -243,19 +243,19 @@ The top connects to them on M9 only, because M8 and M9 are obstructed over the b
 =====================================  ==================  =====================================
 figure                                 r08                 note
 =====================================  ==================  =====================================
-power at SS on the sign-off workload   92.9 mW             clk_in at 888.9 ps; r13 92.4 mW, r22 92.4 mW
+power at SS on the sign-off workload   92.9 mW             clk_in at 888.9 ps; r13 92.4 mW, r24 92.4 mW
 of which the 12 SRAM macros            76.7 mW             estimate, see below
 of which leakage                       2.8 mW
 of which clock network                 6.7 mW
 four engines                           371.4 mW
-static IR drop on each rail            1.54% (9.7 mV)      fed at the M9 pins, limit 3%; r13 1.48%, r22 1.68% (10.6 mV)
+static IR drop on each rail            1.54% (9.7 mV)      fed at the M9 pins, limit 3%; r13 1.48%, r24 1.68% (10.6 mV)
 =====================================  ==================  =====================================
 
 The SRAM figure is an estimate: the project's own 6 mW for each 256x128 and 3 mW for each 256x64 macro (specification, Power grid), added to the internal power of the typical-only SRAM view.
 
 The block's drop is computed with its M9 pins as ideal sources.
 Drops add along the supply path, so the 3% limit holds for the sum of the top's drop from the bumps to these pins and the block's own.
-With 1.68% used inside the block in r22, 1.32% (8.3 mV at 0.63 V) remains for the top's grid and bumps at each engine, at the block's 92.4 mW.
+With 1.68% used inside the block in r24, 1.32% (8.3 mV at 0.63 V) remains for the top's grid and bumps at each engine, at the block's 92.4 mW.
 
 Routing and keep-out
 ====================
@@ -297,7 +297,7 @@ Clock ports keep their clock-tree arcs.
 In ``func`` the scan ports reach chains of the divided clocks and of pclk, which the model relates to clk_in, so they keep their raw arcs, are left out of the comparison and must not be timed from the model.
 The unused APB address bits 1:0 and data bits 31:24 reach no cell and have no arc.
 
-The views are written from release 2.0's final database. On it (r22) the largest shift is 56.3 ps at SS and 33.4 ps at FF, on 271 ports, and ``make views-check`` passes 7 of 7 items and finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners, and on release 1.2's ECO'd database (r15) the largest shift was 55.9 ps at SS and 32.8 ps at FF, on 271 ports.
+The views are written from release 2.0's final database. On it (r24, as on r22 before) the largest shift is 56.3 ps at SS and 33.4 ps at FF, on 271 ports, and ``make views-check`` passes 7 of 7 items and finds the 542 port slacks of both models within 0.0 ps of the block's with derates, at both corners, and on release 1.2's ECO'd database (r15) the largest shift was 55.9 ps at SS and 32.8 ps at FF, on 271 ports.
 That comparison is made under the same constraints as the shifts, so it shows that the written files, read with ``-max`` and ``-min``, give the block's figures, and not that they hold at other port loads or input transitions.
 The Liberty area (the cells and macros, 21,391 um2) is not the outline.
 

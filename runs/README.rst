@@ -3,8 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record here.
-runs/signoff.csv holds the main figures of r22 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16 and r19.
+runs/signoff.csv holds the main figures of r24 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16, r19 and r22 to r24.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -31,6 +31,8 @@ r19  4f74b2d  GDS, sign-off       +19.6 ps, met       met                -5.6 ps
 r20  833514c  placement           stopped by hand     not run            not run       not routed  not routed  stopped for the ECO endpoint limit
 r21  7767ef2  ECO stage           not read            not read           not read      0           not read    stopped to give r22 the cores
 r22  35cebaa  GDS, sign-off       +21.6 ps, met       met                +5.2 ps       0           0           54,798 standard cells with 1,206 spare, 7,398 um2; electrical fails
+r23  c7a076c  ECO stage onward    +21.6 ps, met       met                +5.2 ps       0           0           r22's route, driver resized; pending row stale
+r24  485323e  GDS, sign-off       +21.6 ps, met       met                +5.2 ps       0           0           54,798 standard cells with 1,206 spare, 7,398 um2; SIGNOFF PASS
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -53,3 +55,5 @@ r18 was the first release 2.0 run from a clean checkout and stopped in the first
 r19 built release 2.0 from a clean checkout to sign-off, which failed shift hold at TT and FF, and the clock report one crossing group (runs/r19_shift_hold_and_group.rst).
 r20 (commit 833514c) was stopped in placement for the ECO stage's endpoint limit, and r21 (commit 7767ef2) was stopped in its ECO stage once the tree fix of commit 35cebaa had been checked on r22's tree, to give r22 the cores.
 r22 built release 2.0 from a clean checkout by one make signoff with --record: every check but electrical (12 pins at 0.326 ns against 0.32 ns at FF) passed, and the own checks but sign-off (runs/r22_release_2_0.rst).
+r23 ran the ECO stage's new transition resize and everything after it on a copy of r22's build: electrical passed, and sign-off failed only on the pending row that nothing failed under any longer (runs/r23_eco_transition.rst).
+r24 built release 2.0 from a clean checkout by one make signoff with --record and signed it off, with every own check passing (runs/r24_release_2_0.rst).

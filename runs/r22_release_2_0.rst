@@ -31,6 +31,7 @@ The ECO stage's transition session, which works at SS against a limit 2% tighter
 It can only swap flavors and does not stop on what is left.
 In r19 the same swaps had left none over, and the FF figure there was 0.3081 ns; the tree change of commit 35cebaa moved the repair and routing around that net enough to cross the limit.
 The fix is a stronger driver of another footprint or a split of the net, routed again with the hold buffers, and a stage that stops when pins stay over; it stands in signoff/pending, and no run has built it.
+The ECO stage's hold sessions have since resized such a driver (commit c7a076c, runs/r23_eco_transition.rst), and r24 signed release 2.0 off with it (runs/r24_release_2_0.rst).
 
 Stages
 ======
