@@ -18,6 +18,7 @@ module cdr_tie_store (
   output logic [1:0]   drain_cause,
   output logic         drain_dropped,
   input  logic [8:0]   want_word,
+  input  logic         row_taken,
   input  logic         done_toggle,
 
   output logic         stat_stream_busy
@@ -73,49 +74,31 @@ module cdr_tie_store (
   end
 
   // rows are read once the loop has finished
-  // a row the stream could not take is lost because the macro outputs are registered every cycle,
-  // so the row the stream still wants is read again when the check two cycles later shows the miss
+  // The macro outputs do not hold, so a row that the drain register cannot take yet is read again at
+  // the same address. The drain register holds its row until the stream has taken it, and the take is
+  // seen in the same clk_in cycle, so the next row moves up at the very next clk_div4 edge.
   logic [8:0] row_total;
-  logic [8:0] next_issue;
+  logic [8:0] next_row;
   logic       issue_open;
-  logic       repeat_fits;
   logic       next_fits;
-  logic [8:0] repeat_after;
-  logic [8:0] next_after;
   logic       read_valid;
-  logic [7:0] read_index;
-  logic       pending_valid;
-  logic [7:0] pending_tag;
-  logic       check_valid;
-  logic [7:0] check_tag;
+  logic [7:0] read_tag;
+  logic       drain_free;
+  logic       read_free;
+  logic       read_enable;
+  logic [7:0] read_address;
   logic       done_seen;
   logic       stream_done;
-  logic       missed;
 
   assign row_total = 9'((drain_count + 13'd15) >> 4);
   assign stream_done = done_toggle != done_seen;
   assign issue_open = drain_active && !stream_done;
-  assign repeat_fits = {1'b0, check_tag} < row_total;
-  assign next_fits = next_issue < row_total;
+  assign next_fits = next_row < row_total;
 
-  // both outcomes of the check are prepared, so the wanted row from clk_in only compares and selects
-  assign missed = check_valid && ({1'b0, check_tag} == want_word);
-
-  always_comb begin
-    repeat_after = {1'b0, check_tag};
-    next_after = next_issue;
-    if (!rst_div4_n || record_done) begin
-      repeat_after = '0;
-      next_after = '0;
-    end else begin
-      if (issue_open && repeat_fits) begin
-        repeat_after = {1'b0, check_tag} + 9'd1;
-      end
-      if (issue_open && next_fits) begin
-        next_after = next_issue + 9'd1;
-      end
-    end
-  end
+  assign drain_free = !drain_tag_valid || ({1'b0, drain_tag} != want_word) || row_taken;
+  assign read_free = !read_valid || drain_free;
+  assign read_enable = issue_open && (read_valid || next_fits);
+  assign read_address = read_free ? next_row[7:0] : read_tag;
 
   always_ff @(posedge clk_div4) begin
     if (!rst_div4_n) begin
@@ -133,34 +116,30 @@ module cdr_tie_store (
   end
 
   always_ff @(posedge clk_div4) begin
-    next_issue <= missed ? repeat_after : next_after;
-  end
-
-  always_ff @(posedge clk_div4) begin
     if (!rst_div4_n || record_done) begin
+      next_row <= '0;
       read_valid <= 1'b0;
-    end else begin
-      read_valid <= issue_open && (missed ? repeat_fits : next_fits);
-    end
-    read_index <= missed ? check_tag : next_issue[7:0];
-  end
-
-  always_ff @(posedge clk_div4) begin
-    if (!rst_div4_n) begin
-      pending_valid <= 1'b0;
       drain_tag_valid <= 1'b0;
-      check_valid <= 1'b0;
     end else begin
-      pending_valid <= read_valid;
-      drain_tag_valid <= pending_valid;
-      check_valid <= drain_tag_valid;
+      if (read_free) begin
+        read_valid <= issue_open && next_fits;
+        if (issue_open && next_fits) begin
+          next_row <= next_row + 9'd1;
+        end
+      end
+      if (drain_free) begin
+        drain_tag_valid <= read_valid;
+      end
     end
   end
 
   always_ff @(posedge clk_div4) begin
-    pending_tag <= read_index;
-    drain_tag <= pending_tag;
-    check_tag <= drain_tag;
+    if (read_free) begin
+      read_tag <= next_row[7:0];
+    end
+    if (drain_free) begin
+      drain_tag <= read_tag;
+    end
   end
 
   // reset, because the stream reloads its byte enables from the count while idle
@@ -185,11 +164,11 @@ module cdr_tie_store (
   always_comb begin
     for (int macro = 0; macro < 4; macro++) begin
       ram_we[macro] = write_valid && (write_macro == macro[1:0]);
-      ram_ce[macro] = ram_we[macro] || read_valid;
+      ram_ce[macro] = ram_we[macro] || read_enable;
     end
   end
 
-  assign ram_address = write_valid ? write_address : read_index;
+  assign ram_address = write_valid ? write_address : read_address;
 
   cdr_sram_256x64 u_ram0 (
     .clk   (clk_div4),
@@ -227,14 +206,17 @@ module cdr_tie_store (
     .rdata (ram_rdata[3])
   );
 
-  // macro outputs registered every cycle, with the tag of the row they hold
+  // drain register, held until the stream takes its row
   always_ff @(posedge clk_div4) begin
-    drain_data <= {ram_rdata[3], ram_rdata[2], ram_rdata[1], ram_rdata[0]};
+    if (drain_free) begin
+      drain_data <= {ram_rdata[3], ram_rdata[2], ram_rdata[1], ram_rdata[0]};
+    end
   end
 
   always @(posedge clk_div4) begin
     if (rst_div4_n) begin
-      assert (!(write_valid && read_valid));
+      assert (!(write_valid && read_enable));
+      assert (!drain_tag_valid || want_word == {1'b0, drain_tag} || want_word == {1'b0, drain_tag} + 9'd1);
       assert (!(record_done && stat_stream_busy));
       assert (!(tie_valid && stat_stream_busy));
       assert (!(stream_done && !drain_active));
