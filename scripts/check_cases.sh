@@ -98,6 +98,15 @@ eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_cas
     > /dev/null 2>&1
 expect clock_skewed skew "$(grep -v 'not computed' "$build/clock_skewed.txt" 2>&1)"
 
+# skew of the APB clock, outside the clk_in family
+rm -f "$build/pclk_skewed.odb" "$build/pclk_skewed.txt"
+openroad -python -no_splash -exit "$cases/pclk_skewed.py" "$clock_db" "$build/pclk_skewed.odb" \
+    > "$build/pclk_skewed.log" 2>&1
+eval "$ORFS_RUN RUN_SCRIPT=$scripts/clock_report.tcl RUN_LOG_NAME_STEM=pclk_case CLOCK_CORNER=slow \
+    CLOCK_DB=$build/pclk_skewed.odb CLOCK_REPORT=$build/pclk_skewed.txt CLOCK_PAIRS=$build/pclk_skewed.tsv" \
+    > /dev/null 2>&1
+expect pclk_skewed skew "$(grep -v 'not computed' "$build/pclk_skewed.txt" 2>&1)"
+
 # crossing pairs at both corners, with a leaf of crossing registers behind ten buffers
 rm -f "$build"/crossing_skewed*
 openroad -python -no_splash -exit "$cases/crossing_skewed.py" "$clock_db" "$build/crossing_skewed.odb" \

@@ -2,6 +2,8 @@
 # to its gate at the fast one too.
 
 set family {clk_in clk_div2 clk_div4}
+# insertion is bounded for the clk_in family, skew in every domain
+set domains [concat $family pclk]
 set insertion_limit 420.0
 set skew_limit 80.0
 set pair_limit 80.0
@@ -234,9 +236,10 @@ set failure [catch {
     set worst_insertion {}
     set worst_skew {}
     set missing {}
+    set domain_skews {}
     foreach clock $clock_names {
         if {![dict exists $sinks $clock]} {
-            if {$clock in $family} {
+            if {$clock in $domains} {
                 lappend missing $clock
             }
             lappend body [format "%-9s  no register" $clock]
@@ -249,15 +252,18 @@ set failure [catch {
         set latest [tcl::mathfunc::max {*}$times]
         lappend body [format "%-9s %6d %7d %8.1f %8.1f %8.1f %8.1f" $clock [expr {[llength $names] - $macros}] \
             $macros $earliest [mean $times] $latest [expr {$latest - $earliest}]]
+        if {$clock in $domains} {
+            lappend domain_skews [format "%s %.1f" $clock [expr {$latest - $earliest}]]
+            if {$worst_skew eq "" || $latest - $earliest > [lindex $worst_skew 0]} {
+                set worst_skew [list [expr {$latest - $earliest}] $clock]
+            }
+        }
         if {$clock ni $family} {
             continue
         }
         set last [lindex $names [lsearch -exact $times $latest]]
         if {$worst_insertion eq "" || $latest > [lindex $worst_insertion 0]} {
             set worst_insertion [list $latest $clock $last]
-        }
-        if {$worst_skew eq "" || $latest - $earliest > [lindex $worst_skew 0]} {
-            set worst_skew [list [expr {$latest - $earliest}] $clock]
         }
     }
     lappend body "" "$spares spare flops with the clock tied low left out"
@@ -273,7 +279,8 @@ set failure [catch {
         verdict insertion [expr {$latest <= $insertion_limit}] [format "latest %.1f ps (%s at %s), limit %.0f ps" \
             $latest $clock $last $insertion_limit]
         lassign $worst_skew skew clock
-        verdict skew [expr {$skew <= $skew_limit}] [format "largest %.1f ps (%s), limit %.0f ps" $skew $clock $skew_limit]
+        verdict skew [expr {$skew <= $skew_limit}] [format "largest %.1f ps (%s), limit %.0f ps; %s" $skew $clock \
+            $skew_limit [join $domain_skews ", "]]
     }
 
     set step "crossing pairs"
