@@ -7,8 +7,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_in]
 # test_mode at 1 lets both divider gates pass every clk_in pulse and switches the APB clock mux to clk_in,
 # so clk_in is the only clock
 set_case_analysis 1 [get_ports test_mode]
-# scan_en at 1 puts every scan flop on its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its paths to the scan flops' SE pins are timed against the port budget below,
+# along with both inputs of every scan flop
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
