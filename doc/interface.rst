@@ -48,7 +48,7 @@ APB
 ===
 
 The slave follows the AMBA APB protocol with wait states and error response.
-Read data, ``apb_pready`` and ``apb_pslverr`` come from registers, so every transfer takes at least the setup and the access cycle.
+Read data, ``apb_pready`` and ``apb_pslverr`` come from registers, so every transfer takes the setup and the access cycle, with no wait state, except a held command (Commands) and a transfer that meets ``presetn``.
 Only word accesses are meaningful, and the two low address bits are ignored.
 
 Access errors
@@ -73,20 +73,22 @@ Release 1.2 added the rule as a change to release 1.1's layout, and from release
 Register map
 ------------
 
-=======  ==============  ======  ===========  ====================================================
+=======  ==============  ======  ===========  ======================================================================================
 offset   name            access  reset        fields
-=======  ==============  ======  ===========  ====================================================
+=======  ==============  ======  ===========  ======================================================================================
 0x000    CONTROL         W       0            bit 0 ARM, bit 1 ABORT; reads 0
 0x004    STATUS          R/W1C   see below    status bits
 0x008    LEVELS          RW      0x00A08060   7:0 lower, 15:8 mid, 23:16 upper
 0x00C    GAINS           RW      0x00001020   7:0 kp, 15:8 ki
 0x010    NOMINAL_UI      RW      0            23:0 ui, in 1/16,384 sample; a write starts the divider
-0x014    RECIPROCAL      R       0            26:0 R = floor(2^40 / ui), valid when the divider is idle
+0x014    RECIPROCAL      R       0            26:0 R = floor(2^40 / ui) for ui >= 8,193, free below; valid when the divider is idle
 0x018    IGNORED_STARTS  R       0            15:0 ignored record_start cycles, saturating
 0x01C    RECORDS         R       0            15:0 accepted records, wrapping
 0x020    DROPPED_WORDS   R       0            15:0 record words with more than N kept edges, saturating
 0x024    PARAMETERS      R       N            3:0 CROSSINGS_PER_WORD
-=======  ==============  ======  ===========  ====================================================
+=======  ==============  ======  ===========  ======================================================================================
+
+Bits outside the listed fields read 0, and writes to them are ignored.
 
 STATUS bits:
 
@@ -103,7 +105,9 @@ bit    name                meaning
 7      stream_busy         snapshot: the TIE store holds a record for the stream
 =====  ==================  ===========================================================
 
-The counters and bits 4 to 7 are snapshots of the clk_in family, renewed continuously, and can be a few hundred nanoseconds old.
+After ``presetn`` STATUS reads 0, except core_in_reset, which follows the clk_in family, and command_in_flight, which reads 1 until the pclk side has seen the acknowledge line low (two pclk cycles when no handshake was under way).
+
+The counters and bits 4 to 7 are snapshots of the clk_in family, renewed continuously, and are at most 100 ns old when read.
 They read 0 until the first snapshot after a reset of either side has arrived.
 The counters clear on a reset of the clk_in family.
 
@@ -113,22 +117,24 @@ Commands
 A write to CONTROL with bit 0 set is an ARM, with bit 1 set an ABORT.
 A write with both bits set completes with PSLVERR and does nothing.
 A write with neither does nothing.
+Neither of these two writes waits for the divider or for a command in flight.
 
-=====================================================  ============================================================
-situation                                              outcome
-=====================================================  ============================================================
-ARM with 16,384 <= ui, lower < mid <= upper            hold register loaded, request raised, completes without error
-ARM with ui < 16,384 (ui 0 included)                   PSLVERR, nothing changes
-ARM with levels outside lower < mid <= upper           PSLVERR, nothing changes
-ARM or ABORT while the clk_in family is in reset       PSLVERR, nothing changes
-ARM while the divider is busy                          ``apb_pready`` low until R is ready, then as above
-ARM or ABORT while a command is in flight              ``apb_pready`` low until the earlier handshake ends, then as above
-UI write while the divider is busy                     the divider restarts with the new value
-UI write while an ARM waits for the divider            the ARM waits for the new result and checks the new value
-clk_in family reset while a command is in flight       request withdrawn, request_lost set; the command has no effect
-=====================================================  ============================================================
+=================================================================================  ==================================================================
+situation                                                                          outcome
+=================================================================================  ==================================================================
+ARM with 16,384 <= ui, lower < mid <= upper                                        hold register loaded, request raised, completes without error
+ARM with ui < 16,384 (ui 0 included)                                               PSLVERR, nothing changes
+ARM with levels outside lower < mid <= upper                                       PSLVERR, nothing changes
+ARM or ABORT while the clk_in family is in reset                                   PSLVERR, nothing changes
+ARM while the divider is busy                                                      ``apb_pready`` low until R is ready, then as above
+ARM or ABORT while a command is in flight                                          ``apb_pready`` low until the earlier handshake ends, then as above
+UI write while the divider is busy                                                 the divider restarts with the new value
+UI write while an ARM waits for the divider                                        the ARM waits for the new result and checks the new value
+clk_in family reset while a command is in flight                                   request withdrawn, request_lost set; the command has no effect
+write 1 to request_lost within a few pclk cycles of the clk_in reset that sets it  order free: request_lost ends set or clear
+=================================================================================  ==================================================================
 
-A held ARM whose wait ends because the clk_in family entered reset completes with PSLVERR.
+A reset of the clk_in family ends the wait of a held ARM or ABORT, whether it waits for the divider or for a command in flight, and the command completes with PSLVERR.
 
 Order of events in the clk_in family
 ------------------------------------
@@ -192,4 +198,4 @@ Handshake
 A beat transfers in a clk_in cycle in which ``tie_tvalid`` and ``tie_tready`` are both 1.
 Once ``tie_tvalid`` is 1 it stays 1, with the beat unchanged, until the beat transfers.
 ``tie_tready`` may change in any cycle, and the block runs at full rate whenever it is held at 1.
-A reset of the clk_in family drops a packet in progress.
+A reset of the clk_in family drops a packet in progress without its trailer beat, so the stream's consumer must be reset with ``rst_n``.

@@ -204,7 +204,7 @@ The clk_in family's pending set, shadows and parameter sets survive it, so a run
 The configuration hold register has no reset, so a request in flight during ``presetn`` either completes with the settings it carried or is not acted on.
 
 Status counters and flags of the clk_in family reach the pclk domain as snapshots over a second four-phase handshake that runs continuously.
-A snapshot is at most a few hundred nanoseconds old when it is read.
+The age of a snapshot when it is read is bounded in the interface description (Register map).
 
 Golden PLL
 ==========
@@ -342,6 +342,7 @@ Throughput
 At the peak, every word carries N edges and every one of them is captured, so the capture rate is N edges per clk_in cycle (6.75 G edges/s for N = 6).
 The edge store takes one row of 16 entries per clk_div2 cycle, which is exactly 8 entries per clk_in cycle, so N above 8 cannot be sustained.
 The loop takes one edge per clk_div4 cycle, so a full half of 4,096 edges drains in 4,096 clk_div4 cycles (14.6 us).
+The first beat of a record's packet leaves at most 4 * count + 100 clk_in cycles after the later of the record's last word (or the ABORT that ended it) and the previous packet's trailer beat.
 
 Units
 =====
