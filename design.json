@@ -33,7 +33,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=basic", "+test=workload", "+test=offset", "+test=records", "+test=config", "+test=stress", "+test=resets", "+test=apb", "+test=access_errors"]
+    "plusargs": ["+test=basic", "+test=workload", "+test=offset", "+test=records", "+test=config", "+test=stress", "+test=resets", "+test=apb", "+test=access_errors", "+test=backpressure"]
   },
   "spec": "doc/specification.rst",
   "model": "model/cdr_model.py",

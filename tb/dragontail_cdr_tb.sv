@@ -26,6 +26,7 @@ module dragontail_cdr_tb;
   localparam logic [31:0] CONTROL_ABORT = 32'h2;
   localparam logic [31:0] LEVELS_RESET  = 32'h00A0_8060;
   localparam logic [31:0] GAINS_RESET   = 32'h0000_1020;
+  localparam logic [31:0] LEVELS_BURST  = 32'h00D2_8028;
 
   localparam int CAUSE_EDGES = 0;
   localparam int CAUSE_WORDS = 1;
@@ -276,6 +277,10 @@ module dragontail_cdr_tb;
   int          tready_mode = 0;
   logic [31:0] ready_seed = 32'h2545_F491;
   int          stall_left = 0;
+  int          stall_at_beat = 0;
+  int          stall_length = 0;
+  bit          stall_done = 1'b0;
+  int          ready_back_cycle = -1;
   bit          compare_case = 1'b0;
   logic [72:0] beat_log [0:BEAT_DEPTH-1];
   int          beat_cycle [0:BEAT_DEPTH-1];
@@ -360,6 +365,7 @@ module dragontail_cdr_tb;
     logic [72:0] beat;
     beat = {tie_tlast, tie_tkeep, tie_tdata};
 
+    // tready_mode 1 random stalls, 2 held low, 3 one stall after stall_at_beat beats, 4 every second cycle
     case (tready_mode)
       1: begin
         ready_seed = xorshift(ready_seed);
@@ -374,6 +380,21 @@ module dragontail_cdr_tb;
         end
       end
       2: ready_now = 1'b0;
+      3: begin
+        if (stall_left > 0) begin
+          stall_left = stall_left - 1;
+          ready_now = 1'b0;
+        end else if (!stall_done && beat_count >= stall_at_beat) begin
+          stall_left = stall_length - 1;
+          stall_done = 1'b1;
+          ready_now = 1'b0;
+        end else begin
+          if (stall_done && ready_back_cycle < 0)
+            ready_back_cycle = cycle + 1;
+          ready_now = 1'b1;
+        end
+      end
+      4: ready_now = cycle % 2 == 0;
       default: ready_now = 1'b1;
     endcase
     tie_tready <= ready_now;
@@ -402,6 +423,16 @@ module dragontail_cdr_tb;
     if (tie_tvalid === 1'b1 && ready_now)
       take_beat(beat);
   end
+
+  // tie_tready low for length cycles once the given number of further beats has transferred, then held at 1
+  task automatic stall_after(input int beats, input int length);
+    stall_at_beat = beat_count + beats;
+    stall_length = length;
+    stall_done = 1'b0;
+    stall_left = 0;
+    ready_back_cycle = -1;
+    tready_mode = 3;
+  endtask
 
   // apb outputs must hold their reset values while presetn is low, with pready low so a transfer waits
   bit preset_at_edge = 1'b1;
@@ -872,13 +903,7 @@ module dragontail_cdr_tb;
     wave_run_max = run_max;
   endtask
 
-  task automatic drive_word(input bit start, input bit accepted);
-    logic [127:0] word;
-    int           kept [0:15];
-    int           kept_count;
-    int           captured;
-    bit           toggle;
-
+  task automatic own_word_start(input bit start, input bit accepted);
     if (start && accepted) begin
       own_open = 1'b1;
       own_position = 0;
@@ -889,7 +914,46 @@ module dragontail_cdr_tb;
     end else if (start) begin
       expected_ignored = expected_ignored + 1;
     end
+  endtask
 
+  // kept edges of one word, given by their times in 1/64 sample from the record's first sample
+  task automatic own_word_edges(input longint kept_time [0:15], input int kept_count);
+    int captured;
+    if (!own_open)
+      return;
+    if (kept_count > crossings_per_word) begin
+      own_dropped = 1'b1;
+      expected_dropped = expected_dropped + 1;
+    end
+    captured = (kept_count > crossings_per_word) ? crossings_per_word : kept_count;
+    for (int m = 0; m < captured && own_count < RECORD_EDGES; m++) begin
+      own_time[own_count] = kept_time[m];
+      own_count = own_count + 1;
+    end
+    own_position = own_position + 16;
+    if (own_count == RECORD_EDGES) begin
+      own_open = 1'b0;
+      own_cause = CAUSE_EDGES;
+    end else if (own_position == 16 * 32768) begin
+      own_open = 1'b0;
+      own_cause = CAUSE_WORDS;
+    end
+  endtask
+
+  task automatic drive_own_word(input logic [127:0] word, input bit start);
+    @(negedge clk_in);
+    adc_data = word;
+    adc_valid = 1'b1;
+    record_start = start;
+  endtask
+
+  task automatic drive_word(input bit start, input bit accepted);
+    logic [127:0] word;
+    longint       kept_time [0:15];
+    int           kept_count;
+    bit           toggle;
+
+    own_word_start(start, accepted);
     kept_count = 0;
     for (int j = 0; j < 16; j++) begin
       toggle = 1'b0;
@@ -902,35 +966,12 @@ module dragontail_cdr_tb;
       wave_left = wave_left - 1;
       word[8*j +: 8] = wave_level ? WAVE_HIGH : WAVE_LOW;
       if (toggle && own_open && own_position + j >= 1) begin
-        kept[kept_count] = own_position + j;
+        kept_time[kept_count] = 64 * (own_position + j) - 32;
         kept_count = kept_count + 1;
       end
     end
-
-    if (own_open) begin
-      if (kept_count > crossings_per_word) begin
-        own_dropped = 1'b1;
-        expected_dropped = expected_dropped + 1;
-      end
-      captured = (kept_count > crossings_per_word) ? crossings_per_word : kept_count;
-      for (int m = 0; m < captured && own_count < RECORD_EDGES; m++) begin
-        own_time[own_count] = 64 * kept[m] - 32;
-        own_count = own_count + 1;
-      end
-      own_position = own_position + 16;
-      if (own_count == RECORD_EDGES) begin
-        own_open = 1'b0;
-        own_cause = CAUSE_EDGES;
-      end else if (own_position == 16 * 32768) begin
-        own_open = 1'b0;
-        own_cause = CAUSE_WORDS;
-      end
-    end
-
-    @(negedge clk_in);
-    adc_data = word;
-    adc_valid = 1'b1;
-    record_start = start;
+    own_word_edges(kept_time, kept_count);
+    drive_own_word(word, start);
   endtask
 
   task automatic drive_words(input int words);
@@ -955,6 +996,51 @@ module dragontail_cdr_tb;
     drive_words(1);
     drive_word(1'b1, 1'b0);
     drive_idle(8);
+  endtask
+
+  // full-swing words for LEVELS_BURST: samples 0 to 9 hold the level and samples 10 to 15 alternate between 255
+  // and 0, so a word with edges has six, each crossing at the sample that qualifies it
+  bit burst_level = 1'b0;
+
+  task automatic drive_burst_word(input bit start, input bit edges);
+    logic [127:0] word;
+    longint       kept_time [0:15];
+    int           kept_count;
+    int           mid;
+    int           fraction;
+
+    own_word_start(start, 1'b1);
+    mid = int'(LEVELS_BURST[15:8]);
+    kept_count = 0;
+    for (int j = 0; j < 16; j++) begin
+      if (edges && j >= 10) begin
+        burst_level = !burst_level;
+        fraction = burst_level ? 64 * (255 - mid) / 255 : 64 * mid / 255;
+        if (own_open && own_position + j >= 1) begin
+          kept_time[kept_count] = 64 * (own_position + j) - fraction;
+          kept_count = kept_count + 1;
+        end
+      end
+      word[8*j +: 8] = burst_level ? 8'hFF : 8'h00;
+    end
+    own_word_edges(kept_time, kept_count);
+    drive_own_word(word, start);
+  endtask
+
+  // record of the given full-swing words (0 runs to the edge limit) between flat words, then idle
+  task automatic burst_record(input int words);
+    repeat (4)
+      drive_burst_word(1'b0, 1'b0);
+    drive_burst_word(1'b1, 1'b1);
+    if (words == 0) begin
+      while (own_open)
+        drive_burst_word(1'b0, 1'b1);
+    end else begin
+      repeat (words - 1)
+        drive_burst_word(1'b0, 1'b1);
+    end
+    drive_burst_word(1'b0, 1'b0);
+    drive_idle(24);
   endtask
 
   // golden PLL per the specification, section Golden PLL
@@ -1922,6 +2008,82 @@ module dragontail_cdr_tb;
     check_counters("after rst_n");
   endtask
 
+  task automatic run_backpressure();
+    int first;
+    int last;
+    int gap;
+    int missed;
+    int longest;
+    int longest_beat;
+    int span;
+
+    set_deadline(100000.0);
+    reset_both();
+    read_parameters();
+    configure(LEVELS_BURST, GAINS_RESET, 32'd16484, "backpressure");
+    poll_read(ADDR_STATUS, 32'h1, 32'h0, 2000.0, "backpressure divider");
+
+    // stall of four cycles after the second beat, then tie_tready held at 1
+    arm("stall record");
+    stall_after(2, 4);
+    first = own_beat_index;
+    burst_record(40);
+    abort("stall record");
+    check_own_packet("stall record");
+    tready_mode = 0;
+    last = own_beat_index - 1;
+    if (ready_back_cycle < 0) begin
+      fail("stall record: tie_tready was never taken low after the second beat");
+    end else if (last >= first + 2) begin
+      missed = 0;
+      longest = 0;
+      longest_beat = 0;
+      for (int b = first + 2; b <= last; b++) begin
+        gap = beat_cycle[b] - ((b == first + 2) ? ready_back_cycle : beat_cycle[b - 1] + 1);
+        missed = missed + gap;
+        if (gap > longest) begin
+          longest = gap;
+          longest_beat = b - first;
+        end
+      end
+      $display("backpressure: tie_tready low for %0d cycles after beat 1 and back at 1 in clk_in cycle %0d, beats 2 to %0d transferred in cycles %0d to %0d",
+               stall_length, ready_back_cycle, last - first, beat_cycle[first + 2], beat_cycle[last]);
+      if (missed > 0)
+        fail($sformatf("stall record: %0d clk_in cycles with tie_tready at 1 and no transfer from cycle %0d to the trailer in cycle %0d, the longest gap %0d cycles before beat %0d",
+                       missed, ready_back_cycle, beat_cycle[last], longest, longest_beat));
+    end
+    check_counters("after the stall record");
+
+    // record of 4096 edges drained with tie_tready at 1 in every second cycle
+    arm("full record");
+    tready_mode = 4;
+    first = own_beat_index;
+    burst_record(0);
+    check_own_packet("full record");
+    tready_mode = 0;
+    last = own_beat_index - 1;
+    if (last > first) begin
+      missed = 0;
+      longest = 0;
+      longest_beat = 0;
+      for (int b = first + 1; b <= last; b++) begin
+        gap = (beat_cycle[b] - beat_cycle[b - 1]) / 2 - 1;
+        missed = missed + gap;
+        if (gap > longest) begin
+          longest = gap;
+          longest_beat = b - first;
+        end
+      end
+      span = beat_cycle[last] - beat_cycle[first] + 1;
+      $display("backpressure: %0d beats with tie_tready at 1 in every second cycle took %0d clk_in cycles from the first beat in cycle %0d to the trailer in cycle %0d, %0d at one beat per ready cycle",
+               last - first + 1, span, beat_cycle[first], beat_cycle[last], 2 * (last - first) + 1);
+      if (missed > 0)
+        fail($sformatf("full record: %0d beats took %0d clk_in cycles with tie_tready at 1 in every second cycle, expected %0d; %0d ready cycles without a transfer, at most %0d in a row before beat %0d",
+                       last - first + 1, span, 2 * (last - first) + 1, missed, longest, longest_beat));
+    end
+    check_counters("after the full record");
+  endtask
+
   // run selection
   initial begin : main
     string test;
@@ -1940,6 +2102,8 @@ module dragontail_cdr_tb;
       run_apb();
     else if (test == "access_errors")
       run_access_errors();
+    else if (test == "backpressure")
+      run_backpressure();
     else
       fail($sformatf("unknown test '%s'", test));
     $display("run %s ends at %0.1f ns after %0d clk_in cycles", run_name, $realtime, cycle);
