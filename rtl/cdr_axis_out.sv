@@ -10,7 +10,7 @@ module cdr_axis_out (
   input  logic [1:0]   drain_cause,
   input  logic         drain_dropped,
   output logic [8:0]   want_word,
-  output logic         row_taken,
+  output logic         row_room,
   output logic         done_toggle,
 
   output logic [63:0]  tie_tdata,
@@ -58,7 +58,7 @@ module cdr_axis_out (
   assign push = source_valid && !skid_valid;
   assign buffer_free = !buffer_valid || (push && state == DATA && buffer_final);
   assign take = (state == DATA) && buffer_free && drain_tag_valid && ({1'b0, drain_tag} == want_word) && (want_word < word_total);
-  assign row_taken = take;
+  assign row_room = (state == DATA) && buffer_free;
 
   always_comb begin
     if (state == TRAILER) begin

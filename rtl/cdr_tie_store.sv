@@ -18,7 +18,7 @@ module cdr_tie_store (
   output logic [1:0]   drain_cause,
   output logic         drain_dropped,
   input  logic [8:0]   want_word,
-  input  logic         row_taken,
+  input  logic         row_room,
   input  logic         done_toggle,
 
   output logic         stat_stream_busy
@@ -75,8 +75,10 @@ module cdr_tie_store (
 
   // rows are read once the loop has finished
   // The macro outputs do not hold, so a row that the drain register cannot take yet is read again at
-  // the same address. The drain register holds its row until the stream has taken it, and the take is
-  // seen in the same clk_in cycle, so the next row moves up at the very next clk_div4 edge.
+  // the same address. The drain register holds its row until the stream has taken it, and the stream's
+  // room for a row is seen in the same clk_in cycle, so the next row moves up at the very next clk_div4
+  // edge. While the register holds a row, the stream wants either that row or the one after it, so the
+  // low bits of the two row numbers tell whether the row has been taken.
   logic [8:0] row_total;
   logic [8:0] next_row;
   logic       issue_open;
@@ -95,7 +97,7 @@ module cdr_tie_store (
   assign issue_open = drain_active && !stream_done;
   assign next_fits = next_row < row_total;
 
-  assign drain_free = !drain_tag_valid || ({1'b0, drain_tag} != want_word) || row_taken;
+  assign drain_free = !drain_tag_valid || (drain_tag[0] != want_word[0]) || row_room;
   assign read_free = !read_valid || drain_free;
   assign read_enable = issue_open && (read_valid || next_fits);
   assign read_address = read_free ? next_row[7:0] : read_tag;

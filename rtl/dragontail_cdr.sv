@@ -146,7 +146,7 @@ module dragontail_cdr #(
   logic [1:0]   drain_cause;
   logic         drain_dropped;
   logic [8:0]   want_word;
-  logic         row_taken;
+  logic         row_room;
   logic         done_toggle;
 
   cdr_clkgen u_clkgen (
@@ -414,7 +414,7 @@ module dragontail_cdr #(
     .drain_cause      (drain_cause),
     .drain_dropped    (drain_dropped),
     .want_word        (want_word),
-    .row_taken        (row_taken),
+    .row_room        (row_room),
     .done_toggle      (done_toggle),
     .stat_stream_busy (stat_stream_busy)
   );
@@ -430,7 +430,7 @@ module dragontail_cdr #(
     .drain_cause     (drain_cause),
     .drain_dropped   (drain_dropped),
     .want_word       (want_word),
-    .row_taken       (row_taken),
+    .row_room       (row_room),
     .done_toggle     (done_toggle),
     .tie_tdata       (tie_tdata),
     .tie_tkeep       (tie_tkeep),
