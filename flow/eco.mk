@@ -5,14 +5,17 @@
 # swaps, which leave the routing as it is. The swaps are made on the routed database as written. Then
 # FF and SS in func and shift get one session each (flow/eco_functional.tcl, step hold): the driver of
 # a net still over the transition limit gets a stronger cell, and delay buffers go in front of every
-# endpoint below ECO_HOLD_MARGIN. The changed nets are routed in one session (step route), and the four
-# report sessions time the result again.
+# endpoint below ECO_HOLD_MARGIN. The changed nets are routed in one session (step route); where the
+# detailed router stops with DRT-1231 (a pin without access point), the session runs again with the
+# nets of the named pins made again too, at most three times. The four report sessions time the
+# result again.
 ECO_WORK = $(FLOW_BUILD)/eco
 ECO_RECORD = $(FLOW_REPORTS)/5_4_eco.txt
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_LIMIT ?= 100
 ECO_SLEW_LIMIT ?= 320
+ECO_ROUTE_LOGS = $(FLOW_BUILD)/logs/asap7/dragontail_cdr/base
 
 eco_session = $(call flow_time,eco $(1) $(2) $(3)) $(ORFS_LAYOUT) run \
 	RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(2) \
@@ -53,10 +56,18 @@ $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc &: $(FLOW_STAMPS)/eco.sh
 	$(call eco_hold,fast,shift,$(ECO_WORK)/hold_fast_func.odb)
 	$(call eco_hold,slow,func,$(ECO_WORK)/hold_fast_shift.odb)
 	$(call eco_hold,slow,shift,$(ECO_WORK)/hold_slow_func.odb)
-	$(call flow_time,eco hold route) $(ORFS_LAYOUT) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_functional.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_route ECO_STEP=route ECO_IN=$(ECO_WORK)/hold_slow_shift.odb \
+	for attempt in 1 2 3; do \
+		$(call flow_time,eco hold route $$attempt) $(ORFS_LAYOUT) run \
+		RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt \
+		ECO_STEP=route ECO_IN=$(ECO_WORK)/hold_slow_shift.odb ECO_PINS=$(ECO_WORK)/access.pins \
 		ECO_NETS="$(addprefix $(ECO_WORK)/,hold_fast_func.nets hold_fast_shift.nets hold_slow_func.nets \
-		hold_slow_shift.nets)" ECO_OUT=$(ECO_WORK)/hold.odb ECO_RECORD=$(ECO_RECORD)
+		hold_slow_shift.nets)" ECO_OUT=$(ECO_WORK)/hold.odb ECO_RECORD=$(ECO_RECORD) && break; \
+		pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point\.*$$/\1/p' \
+			$(ECO_ROUTE_LOGS)/5_4_eco_route_$$attempt.log); \
+		if [ -z "$$pins" ] || [ $$attempt = 3 ]; then exit 1; fi; \
+		printf 'route attempt %s stopped with DRT-1231 on %s\n' $$attempt "$$pins" >> $(ECO_RECORD); \
+		printf '%s\n' "$$pins" >> $(ECO_WORK)/access.pins; \
+	done
 	printf '\n%s\n' 'after the hold ECO' >> $(ECO_RECORD)
 	$(call eco_session,fast,func,none,$(ECO_WORK)/hold.odb)
 	$(call eco_session,fast,shift,none,$(ECO_WORK)/hold.odb)

@@ -333,6 +333,9 @@ if {$step eq "hold"} {
 # and a net made by an earlier session kept no guides (r15: 27 nets left without wires). Each listed net
 # is therefore made again after the incremental route has begun: its pins move to a new net of the
 # same name, and the old net goes with its wire.
+# The detailed router can stop with DRT-1231 on a pin of a net that no session touched (r26:
+# u_apb_regs.cfg_ki[7]$_DFFE_PP_/SI). flow/eco.mk then runs this step again with the named pins in
+# ECO_PINS, and their nets are made again and routed with the listed ones.
 if {$step eq "route"} {
     read_db $::env(ECO_IN)
     set block [ord::get_db_block]
@@ -343,6 +346,28 @@ if {$step eq "route"} {
             if {$name ne ""} {
                 dict set names $name 1
             }
+        }
+        close $channel
+    }
+    if {[info exists ::env(ECO_PINS)] && [file exists $::env(ECO_PINS)]} {
+        set channel [open $::env(ECO_PINS)]
+        foreach pin [split [read $channel] \n] {
+            if {$pin eq ""} {
+                continue
+            }
+            set cut [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+            set iterm NULL
+            if {$cut > 0 && $inst ne "NULL"} {
+                set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            }
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                close $record
+                utl::error FLW 979 "eco_functional: pin $pin without access is not on a net in the database"
+            }
+            set name [[$iterm getNet] getName]
+            puts $record "route: net $name of pin $pin (no access point in an earlier attempt) is made again"
+            dict set names $name 1
         }
         close $channel
     }
