@@ -363,7 +363,7 @@ if {$step eq "route"} {
             }
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
                 close $record
-                utl::error FLW 979 "eco_functional: pin $pin without access is not on a net in the database"
+                utl::error FLW 980 "eco_functional: pin $pin without access is not on a net in the database"
             }
             set name [[$iterm getNet] getName]
             puts $record "route: net $name of pin $pin (no access point in an earlier attempt) is made again"
