@@ -109,11 +109,9 @@ SRAM hold uncertainty            The hold sessions add 20 ps of hold uncertainty
 With test_mode freed, the gates pass every clk_in edge as they do in shift, and the APB clock mux passes clk_in, because shift.sdc creates no pclk.
 Each shift session stops with an error if any register or SRAM clock pin is left without a rising clock.
 
-The shift sessions cannot see the following, which sign-off times on its own.
-
-- The transitions of test_mode and scan_en, which are held constant in both modes.
-- The capture cycle at the shift clock with test_mode at 1 and scan_en at 0, which is no mode of the block.
-- Hold against func setup: a buffer added for shift is checked against func setup only by the stage report that follows and by the setup repair at global route.
+shift.sdc leaves scan_en free, so the shift sessions and sign-off time its paths to the SE pins against the port budget, and both inputs of every scan flop, including the capture cycle at the shift clock.
+test_mode is static and is timed in neither mode.
+A buffer added for shift is checked against func setup only by the stage report that follows and by the setup repair at global route.
 
 Clock tree
 ==========
@@ -171,6 +169,8 @@ Before its buffers, each of these sessions mends transition where the swaps fell
 A dont_touch driver, a net that no stronger cell brings under, or a pin still over after the resizes stops the stage with an error (FLW-0977 to FLW-0979).
 The fillers come out, every other cell is locked where it stands, and the new buffers and resized drivers are legalized.
 The route step then takes up every net that a hold session made or changed, and the global and detailed routers route them again; the fillers then go back.
+Where the detailed router stops with DRT-1231, a pin without an access point, ``flow/eco.mk`` reads the pins that the attempt's log names and runs the route step again with their nets taken up too, so that their wires go and the incremental global route gives them guides; a pin that is on no net stops the step (FLW-0980), and a third stop ends the stage.
+r26 stopped so after 1,936 s of its route session, on the scan input of ``u_apb_regs.cfg_ki[7]``, on a net that no hold session had touched (runs/r26_eco_route_access.rst).
 No session extracts, because extraction drops the router's patch wires from the database it works on.
 The four report sessions then report the result again, and their figures after the hold ECO close the record, each with the count of pins over the transition limit.
 
@@ -210,7 +210,7 @@ Functional ECO
 
 Release 1.2, the APB access errors (interface description, Access errors), was made as a functional ECO on release 1.1's final database.
 Its make file ``flow/eco_apb_error.mk``, its patches in eco/ and its sign-off configuration stand at tag ``v1.2``, where ``make signoff`` rebuilds it, and its results lay under the flow variant ``apb_error``.
-Release 2.0 has the change in its RTL, and the scripts of the steps below stay in flow/ for the metal-only ECO on release 2.0's final database.
+Since release 2.0 the change is in the RTL. The patch finder ``flow/eco_patch.py`` and the place step of ``flow/eco_functional.tcl`` stay in flow/ outside the build and CI, and run at tag ``v1.2`` (commit 9e9a72a); the hold and route steps below are the ECO stage's own (see Hold).
 
 =======================  ==========================================================================================
 step                     content

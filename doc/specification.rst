@@ -511,10 +511,12 @@ Other targets
 RTL freeze
 ==========
 
-The RTL of release 2.0 is frozen at commit 8b87de4.
-Its reason is the access-error rule of release 1.2 (interface description, Access errors), which that commit merges into rtl/ and tb/; release 1.2 had made it as a functional ECO on release 1.1's final database.
+The RTL of release 2.1 is frozen at commit a42de1a.
+Its reason is the stream's full rate under back-pressure (interface description, Handshake), which the bench run ``backpressure`` checks and release 2.0's RTL fails.
+The access-error rule of release 1.2 (interface description, Access errors) has been in rtl/ since commit 8b87de4, the RTL of release 2.0.
 A later change to rtl/ needs a reason from a timing or layout report, a review finding or a failing test, and the commit that makes it names that reason.
 
 The RTL was first frozen at commit 9dcbbcc, whose netlist gives the outline above, and the outline stays as it was then.
-Releases 1.1 and 1.2 are rebuilt from their tags, ``v1.1`` and ``v1.2``.
-From release 2.0 on, a change after the freeze is made in the metal layers on the final database, with the spare cells of the base layers (implementation flow, Spare cells).
+Earlier releases are rebuilt from their tags, ``v1.1``, ``v1.2`` and ``v2.0``.
+A change after the freeze is made in the metal layers on the final database, with the spare cells of the base layers (implementation flow, Spare cells), where they suffice.
+Release 2.1's change puts a load enable on the 256 bits of the TIE store's drain register, a two-way select for each bit, where the spare clusters hold 67 AOI22 cells in all, so release 2.1 is a new layout.
