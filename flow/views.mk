@@ -97,3 +97,12 @@ views-copy: $(VIEWS_DIR)/dragontail_cdr.lef $(VIEWS_DIR)/dragontail_cdr_func_ss_
 		$(VIEWS_DIR)/dragontail_cdr_func_ss_min.lib $(VIEWS_DIR)/dragontail_cdr_func_ff_max.lib $(VIEWS_DIR)/dragontail_cdr_func_ff_min.lib
 	mkdir -p $(PROJECT_DIR)/views
 	cp $^ $(PROJECT_DIR)/views/
+
+# the clock and port budget tables of the integration manual, as RST, from the written views and the
+# clock reports of the same final database (RUN names the run in the text); it writes no view, and
+# fails on views or reports that are missing
+.PHONY: integration-tables
+integration-tables:
+	test -n "$(RUN)"
+	python3 $(PROJECT_DIR)/scripts/integration_tables.py --run $(RUN) --views $(VIEWS_DIR) \
+		--clock-slow $(FLOW_REPORTS)/clock_report_slow.txt --clock-fast $(FLOW_REPORTS)/clock_report_fast.txt

@@ -3,8 +3,8 @@ Runs
 ====
 
 Each run that decided something has a record here.
-runs/signoff.csv holds the main figures of r24 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
-Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16, r19 and r22 to r24.
+runs/signoff.csv holds the main figures of r27 as ``signoff run --record`` wrote them (``make signoff SIGNOFF_FLAGS=--record``).
+Timing is setup at SS in the mode ``func``, with ideal clocks up to placement, with the trees and global-route parasitics in r04 and r06, and from sign-off in r08, r10, r12 to r16, r19, r22 to r24 and r27.
 
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 run  commit   stage reached       clk_in WNS / TNS    other clocks       hold at FF    overflow    DRC         cells, cell area
@@ -33,6 +33,9 @@ r21  7767ef2  ECO stage           not read            not read           not rea
 r22  35cebaa  GDS, sign-off       +21.6 ps, met       met                +5.2 ps       0           0           54,798 standard cells with 1,206 spare, 7,398 um2; electrical fails
 r23  c7a076c  ECO stage onward    +21.6 ps, met       met                +5.2 ps       0           0           r22's route, driver resized; pending row stale
 r24  485323e  GDS, sign-off       +21.6 ps, met       met                +5.2 ps       0           0           54,798 standard cells with 1,206 spare, 7,398 um2; SIGNOFF PASS
+r25  a236eb2  ECO stage           +5.5 ps, grt        clk_div4 +53.5 ps  FLW-0978      0           not read    stopped in the first ECO hold session on a 66-load net
+r26  a42de1a  ECO route           +8.2 ps, ECO        met                -1.0 ps       0           not read    stopped in the ECO route on DRT-1231
+r27  675ad72  GDS, sign-off       +8.5 ps, met        met                +4.7 ps       0           0           55,232 standard cells with 1,206 spare, 7,442 um2; SIGNOFF PASS
 ===  =======  ==================  ==================  =================  ============  ==========  ==========  ========================================
 
 r01 chose CROSSINGS_PER_WORD = 6 from the first synthesis.
@@ -57,3 +60,6 @@ r20 (commit 833514c) was stopped in placement for the ECO stage's endpoint limit
 r22 built release 2.0 from a clean checkout by one make signoff with --record: every check but electrical (12 pins at 0.326 ns against 0.32 ns at FF) passed, and the own checks but sign-off (runs/r22_release_2_0.rst).
 r23 ran the ECO stage's new transition resize and everything after it on a copy of r22's build: electrical passed, and sign-off failed only on the pending row that nothing failed under any longer (runs/r23_eco_transition.rst).
 r24 built release 2.0 from a clean checkout by one make signoff with --record and signed it off, with every own check passing (runs/r24_release_2_0.rst).
+r25 took the first form of the back-pressure mend to the ECO stage, where a hold session stopped on the transition of a 66-load net (runs/r25_backpressure_trial.rst).
+r26 took the second form to the ECO route, where the detailed router stopped on a pin without an access point (runs/r26_eco_route_access.rst).
+r27 built release 2.1 from a clean checkout by one make signoff with --record and signed it off, with every own check passing (runs/r27_release_2_1.rst).
