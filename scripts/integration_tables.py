@@ -1,3 +1,5 @@
+"""Insertion table, port-budget tables, the top's duties and the shift hold sentence of the integration manual,
+as RST, from the written views and the clock reports of one run (make integration-tables RUN=rNN)."""
 import argparse
 import re
 import sys
