@@ -224,16 +224,16 @@ Scan flip-flops are SDFH cells, which have only an inverted output, so every cha
 The reset synchronisers are not scanned, and a synchroniser's two stages stay next to each other in a chain.
 
 ==========  ======  ===========================
-clock       chains  flip-flops per chain (r08)
+clock       chains  flip-flops per chain (r27)
 ==========  ======  ===========================
 clk_in      7       434 or 435
 clk_div2    6       389 or 390
-clk_div4    2       461 or 462
+clk_div4    2       452 or 453
 pclk        1       307
 ==========  ======  ===========================
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 6,606 flip-flops in all (r08).
-The chains are assigned to ports by the position of their strips, so the clock of a given port index follows the placement (in r08 the pclk chain ends at ``scan_out[6]``, on an APB read-data register).
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 6,588 flip-flops in all (r27, the flow's scan chain report).
+The chains are assigned to ports by the position of their strips, so the clock of a given port index follows the placement (in r27 the pclk chain ends at ``scan_out[6]``, on an APB read-data register).
 The top can join the four engines' chains or bring them out separately; either way each engine's chains are clocked by its own ``clk_in`` pin.
 
 ``scan_en`` reaches the 6,607 SE pins through a buffer tree of 8 levels with at most 62 loads a net (r12 placement).

@@ -90,7 +90,8 @@ views-check: views
 
 # each read-back on its bad input under tests/cases/flow
 views-cases: views
-	ORFS_RUN="$(ORFS_LAYOUT) run" $(PROJECT_DIR)/scripts/views_cases.sh $(VIEWS_DIR) $(PROJECT_DIR)/build/views-cases
+	ORFS_RUN="$(ORFS_LAYOUT) run" $(PROJECT_DIR)/scripts/views_cases.sh $(VIEWS_DIR) $(PROJECT_DIR)/build/views-cases \
+		$(FLOW_REPORTS)
 
 # the committed LEF and Liberty, which sign-off compares with the built ones
 views-copy: $(VIEWS_DIR)/dragontail_cdr.lef $(VIEWS_DIR)/dragontail_cdr_func_ss_max.lib \

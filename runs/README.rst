@@ -27,7 +27,7 @@ r15  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps
 r16  3547aec  release 1.2 ECO     +15.5 ps, met       met                +5.4 ps       0           0           54,065 standard cells, 7,311 um2
 r17  62014ba  detailed placement  +6.2 ps, met        met                not repaired  not routed  not routed  49,527 standard cells with 1,206 spare, 6,890 um2
 r18  99d044a  clock tree          as r17, placed      as r17             FLW-0942      not routed  not routed  stopped in the first hold session
-r19  4f74b2d  GDS, sign-off       +19.6 ps, met       met                -5.6 ps shift  0           0           54,703 standard cells, 7,391 um2
+r19  4f74b2d  GDS, sign-off       +19.6 ps, met       met                -5.6ps shift  0           0           54,703 standard cells, 7,391 um2
 r20  833514c  placement           stopped by hand     not run            not run       not routed  not routed  stopped for the ECO endpoint limit
 r21  7767ef2  ECO stage           not read            not read           not read      0           not read    stopped to give r22 the cores
 r22  35cebaa  GDS, sign-off       +21.6 ps, met       met                +5.2 ps       0           0           54,798 standard cells with 1,206 spare, 7,398 um2; electrical fails

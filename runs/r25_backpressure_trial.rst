@@ -1,6 +1,6 @@
-====================================================================
+=====================================================================
 r25: trial layout of the back-pressure mend, stopped in the ECO stage
-====================================================================
+=====================================================================
 
 r25 is a clean checkout of commit a236eb2 with an empty build/, run by ``make signoff NUM_CORES=8`` from 06:37 UTC to judge the TIE store's new drain control in layout before the release run.
 Commit a236eb2 holds the first form of the mend (05854b3), the clock report's skew over every domain and shift.sdc with scan_en free.

@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 r26: release candidate of the back-pressure mend, stopped in the ECO route
-=====================================================================
+==========================================================================
 
 r26 is a clean checkout of commit a42de1a with an empty build/, run by ``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` from 07:29 UTC.
 It holds the TIE store's drain control in its second form, in which the drain register's free test takes the stream's room for a row and bit 0 of the row numbers (runs/r25_backpressure_trial.rst).

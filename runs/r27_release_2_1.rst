@@ -40,7 +40,9 @@ Timing, clocks and targets
 ==========================
 
 The worst path of each mode, corner and check is in runs/r27_worst_paths.txt.
-The worst func setup at SS, +8.5 ps, runs from the TIE store's drain count to the stream's row buffer (``u_tie_store.drain_count[3]`` to ``u_axis_out.buffer[76]``), from clk_div4 to clk_in; r24's worst, +21.6 ps, ran between the same registers (``drain_count[1]`` to ``buffer[194]``). Its path was not read further.
+The worst func setup at SS, +8.5 ps, runs from the TIE store's drain count to the stream's row buffer (``u_tie_store.drain_count[3]`` to ``u_axis_out.buffer[76]``), from clk_div4 to clk_in; r24's worst, +21.6 ps, ran between the same registers (``drain_count[1]`` to ``buffer[194]``).
+In sign-off's report (func, SS) the path runs through 23 cells from the clk_div4 edge: the flop's clock-to-output, 19 gates of the TIE store's count and row logic, a BUFx24 (``place3823``) that drives a select of 77 loads ahead of the stream's row buffer, and a NAND2 and an OA21 into ``buffer[76]/D``; it arrives at 1,142.9 ps against 1,151.4 ps required, one clk_in period after the clk_div4 edge.
+Which RTL signal the 77-load net carries was not traced.
 shift setup is now set by scan_en, +4,628.3 ps at SS into ``u_frontend.edge_rising[3]/SE``, where r24 had no scan_en path.
 The clock report reads skew 27.6 ps at SS and 25.1 ps at FF (clk_div2), and pclk's 4.9 and 4.4 ps, all against 80 ps.
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
-# usage: views_cases.sh VIEWS_DIR BUILD_DIR, with the flow's make command in ORFS_RUN
+# usage: views_cases.sh VIEWS_DIR BUILD_DIR REPORTS_DIR, with the flow's make command in ORFS_RUN
+# REPORTS_DIR holds the clock reports of the same final database, for the integration tables' case.
 # Each case links the views into a folder of its own, spoils one of them and must fail on its item.
 set -uo pipefail
 views=$(realpath "$1")
 build=$2
+reports=$(realpath "$3")
 scripts=$(cd "$(dirname "$0")" && pwd)
 cases=$(cd "$scripts/../tests/cases/flow" && pwd)
 mkdir -p "$build"
@@ -58,6 +60,13 @@ folder=$(prepare views_arc_late)
 rm "$folder/dragontail_cdr_func_ss_min.lib"
 python3 "$cases/views_arc_late.py" "$views/dragontail_cdr_func_ss_min.lib" "$folder/dragontail_cdr_func_ss_min.lib"
 expect views_arc_late liberty_ss "tie_tvalid hold .* ps in the Liberty model" "$("$scripts/views_check.sh" "$folder" "$folder/check" liberty_ss 2>&1)"
+
+# the integration manual's tables from a clock report of another database than the views'
+folder=$(prepare integration_tables_mixed)
+sed -f "$cases/integration_tables_mixed.sed" "$reports/clock_report_slow.txt" > "$folder/clock_report_slow.txt"
+expect integration_tables_mixed input "come from different databases" "$(python3 "$scripts/integration_tables.py" \
+    --run case --views "$folder" --clock-slow "$folder/clock_report_slow.txt" \
+    --clock-fast "$reports/clock_report_fast.txt" 2>&1)"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -9,7 +9,7 @@ It is one flat block, `dragontail_cdr`, in ASAP7 at 1.125 GHz with 12 fakeram ma
 Release 2.1 (tag `v2.1`) is signed off.
 In r27 (runs/r27_release_2_1.rst), a clean checkout of commit 675ad72 with an empty build/, one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` ran from synthesis to the last own check in 1 hour 26 minutes, and sign-off gave `SIGNOFF PASS dragontail_cdr: 28 passed` in the modes `func` and `shift` at SS, TT and FF, and the project's own checks after it gave `8 passed, 0 failed`.
 `signoff run signoff/dragontail_cdr.toml --release` passed on r27's build, `make views views-check` passed on its final database, and signoff/pending is empty.
-The tag `v2.1` is the commit that records r27; it differs from 675ad72 only in documents, records, runs/signoff.csv (r27's figures), and the generator of the integration manual's clock and budget tables with its make target (`scripts/integration_tables.py`, `make integration-tables`), none of which the build runs.
+The tag `v2.1` is the commit that records r27; it differs from 675ad72 only in documents, records, runs/signoff.csv (r27's figures), the generator of the integration manual's clock and budget tables with its make target (`scripts/integration_tables.py`, `make integration-tables`), and its bad input in `make views-cases`, none of which the build runs.
 
 ## Releases
 
@@ -78,6 +78,7 @@ Every figure is from r27's sign-off or own checks (commit 675ad72) unless the ro
 | scan shift through every chain | all chains | 16 of 16 chains on the final database | `scripts/scan_shift.sh`, r27, 675ad72 |
 | hand-off views read back (`make views-check`) | all | 7 of 7 items; both Liberty models within 0.0 ps of the block's 542 derated port slacks; largest shift 54.2 ps at SS and 32.2 ps at FF | r27's database, 675ad72 |
 | every own check on its bad input (`make check-cases`) | each fails | 24 of 24 cases fail their check, pclk_skewed among them (pclk skew 193.0 ps) | r27's placed database and tree, 675ad72 |
+| every view read-back and the integration tables' generator on its bad input (`make views-cases`) | each fails | 5 of 5 cases fail their item | r27's views, run after r27 with the scripts of `v2.1` |
 | latency from the qualifying word to the store write | at most 18 clk_in cycles | at most 16, asserted in every bench run | RTL assertions |
 
 ## Layout of the repository
@@ -113,7 +114,7 @@ Only a SIGNOFF PASS of `signoff run signoff/dragontail_cdr.toml` signs the block
 | `make hold-parasitics` | hold at FF of the APB registers' worst endpoints (HOLD_MODE, shift by default) on the ECO stage's database, with its extraction, without the parasitics of their paths and with the placement estimate there |
 | `make clock-report` | insertion, skew, crossing pairs and groups and port registers at SS and FF, from the extraction read back as SPEF (CLOCK_DB, by default the final database) |
 | `make crossing-skew`, `make crossing-summary` | the clock arrival difference of every crossing pair at SS and FF against 80 ps, with the clock reports or from the ones already written |
-| `make views`, `make views-check`, `make views-cases` | the hand-off views from the final database (integration manual), their read-backs, and each read-back on its bad input |
+| `make views`, `make views-check`, `make views-cases` | the hand-off views from the final database (integration manual), their read-backs, and each read-back and the integration tables' generator on its bad input |
 | `make integration-tables RUN=rNN` | the insertion table, both port-budget tables, the top's duties and the shift hold sentence of the integration manual, as RST, from the views and the clock reports of the build |
 | `make check-final` | SLVT share, outline, utilization and instance count of the final database (FINAL_DB) |
 | `make check-floorplan`, `make check-cases` | the floorplan and scan check, and every own check on its bad input under tests/cases/flow |
@@ -142,8 +143,7 @@ signoff/pending is empty. What stays weak, as read from the runs:
 - The ECO stage mends transition by swaps at SS and by resizing a net's driver in its hold sessions; a net whose wire alone sets the slew, which no stronger driver brings under the limit, stops the stage (FLW-0978), and splitting such a net is not written. r25 stopped so on a select of the stream's beat multiplexer with 66 loads at 392.9 ps (runs/r25_backpressure_trial.rst); in r26 and r27, built from commit a42de1a's RTL on, no net stopped the hold sessions.
 - The ECO route's answer to DRT-1231, a route of the named pins' nets too, has been seen on one pin only (r27: the scan input of `u_apb_regs.cfg_ki[7]`, routed clean at the second attempt, which cost 12.8 minutes more); why the pin lost its access point was not found, and the stage time file labels the attempts `eco hold route $attempt`.
 - test_mode is static by the interface and is timed in neither mode; a top that changes it during a test has no timing from the block.
-- func setup at SS is +8.5 ps in r27, 13.1 ps less than release 2.0's, on the same pair of registers (the TIE store's drain count to the stream's row buffer, clk_div4 to clk_in); the path was not studied further.
-- `scripts/integration_tables.py` stops with `FAIL input` on views or clock reports it cannot read or that disagree; its bad inputs are not kept under tests/cases, and `make check-cases` does not run it.
+- func setup at SS is +8.5 ps in r27, 13.1 ps less than release 2.0's, on the same pair of registers (the TIE store's drain count to the stream's row buffer, clk_div4 to clk_in), 23 cells with a select of 77 loads near its end (runs/r27_release_2_1.rst); the path was not restructured.
 - An ECO route costs 15 to 25 minutes however few nets change (r24: 15.3 minutes for 146 nets alone on the machine), because the detailed router's first two passes go over every tile of the die (implementation flow, Route time of an ECO); the metal-only ECO will meet the same cost.
 - A hold session that times nets whose pins changed since its SPEF was written reads them without parasitics, 1.8 to 12.5 ps pessimistic in r19's measurement; giving them the placement estimate (within 3.7 ps there) is left for the next ECO's hold sessions (implementation flow, Functional ECO).
 - The patch finder proves each reused net by exhaustive simulation over at most 18 leaves, and its own screen after a patch is random simulation; only sign-off's equiv check proves the result.
